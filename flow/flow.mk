@@ -164,6 +164,20 @@ $(top)/check.rpt: $(top)/place.def scripts/check_floorplan.tcl flow/fsync_top/se
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(top)/check.log)
 	mv $@.new $@
 
+# Hold the routed layouts to the same targets: utilization, outline and die
+.PHONY: layout-check
+layout-check: $(part)/final_check.rpt $(top)/final_check.rpt
+
+$(part)/final_check.rpt: $(part)/final.def scripts/check_floorplan.tcl flow/fsync_part/setup.tcl flow/die.tcl
+	CHECK_LEVEL=fsync_part CHECK_DEF=$< CHECK_REPORT=$@.new FLOW_OUT=$(part) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(part)/final_check.log)
+	mv $@.new $@
+
+$(top)/final_check.rpt: $(top)/final.def scripts/check_floorplan.tcl flow/fsync_top/setup.tcl flow/die.tcl $(part)/fsync_part.lef
+	CHECK_LEVEL=fsync_top CHECK_DEF=$< CHECK_REPORT=$@.new FLOW_OUT=$(top) FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(top)/final_check.log)
+	mv $@.new $@
+
 # The check must fail on a small partition that breaks each target
 flow-check-case: scripts/check_floorplan.tcl tests/cases/floorplan_bad/placed.def tests/cases/floorplan_bad/setup.tcl
 	@mkdir -p $(FLOW_BUILD)/floorplan_bad

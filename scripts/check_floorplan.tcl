@@ -286,7 +286,26 @@ if {$level eq "fsync_top"} {
       if {![string match smp_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      foreach bterm [[$iterm getNet] getBTerms] {
+      set net [$iterm getNet]
+
+      # Follow the routed layout's port and hold buffers back to the port
+      for {set step 0} {$step < 20 && [llength [$net getBTerms]] == 0} {incr step} {
+        set source $net
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            foreach input [[$driver getInst] getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set source [$input getNet]
+              }
+            }
+          }
+        }
+        if {$source eq $net} {
+          break
+        }
+        set net $source
+      }
+      foreach bterm [$net getBTerms] {
         set port_x [micron [[$bterm getBBox] xCenter]]
         set pin_x [micron [[$iterm getBBox] xCenter]]
         if {abs($port_x - $pin_x) > 0.5} {
