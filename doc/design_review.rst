@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan of Ratlam-FSYNC was reviewed before any design work, against the
-requirements alone, by reviewers who had no part in writing it. They worked
-concrete cases through the plan (area and pin counts, timing budgets across
-boundaries and corners, the clock and power plans, resets and mode changes)
-and kept only the faults that they could show with a failing case. A second
-review of the revised plan followed the same rules. Each fault is fixed in
-the specification unless the table says otherwise.
+The plan of Ratlam-FSYNC was reviewed against the requirements alone, by
+working concrete cases through it (area and pin counts, timing budgets across
+boundaries and corners, the clock and power plans, resets and mode changes).
+Only faults that could be shown with a failing case were kept. The revised
+plan was reviewed again in the same way. Each fault is fixed in the
+specification unless the table says otherwise.
 
 Bench runs are named by their plusarg (``test=NAME``) in the top-level
 testbench. Flow runs are recorded in ``runs/``. A row marked planned has no
