@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # Continuous integration
 
@@ -47,6 +48,33 @@ ci-early:
 ci-floorplan:
 	$(MAKE) $(FLOW_BUILD)/fsync_part/check.rpt
 	$(MAKE) flow-check-case
+
+# Sign-off of both levels from the committed sources, then the project's
+# own checks. Every step runs, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OPTIONS ?=
+routed_netlists := SCAN_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v SCAN_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v \
+  XCHECK_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v XCHECK_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v
+signoff_steps := \
+  "layout of both levels|$(MAKE) --no-print-directory layout-part layout-top FLOW_THREADS=$(SIGNOFF_JOBS)" \
+  "floorplan targets on the routed layouts|$(MAKE) --no-print-directory layout-check" \
+  "feed points up to date|$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/fsync_top.sources.toml" \
+  "sign-off of fsync_part|signoff run signoff/fsync_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
+  "sign-off of fsync_top|signoff run signoff/fsync_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
+  "scan shift on the routed netlists|$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-cases $(routed_netlists)" \
+  "four-state reset check on the routed netlists|$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case $(routed_netlists)" \
+  "flat timing, clock skew and crossing table|$(MAKE) --no-print-directory flat-timing clock-skew crossing-table flat-check-case FLAT_SOURCE=signoff"
+
+.PHONY: signoff
+signoff:
+	@failed=""; step=0; \
+	for entry in $(signoff_steps); do \
+	  step=$$((step + 1)); name="$${entry%%|*}"; command="$${entry#*|}"; \
+	  echo "signoff: step $$step of 8, $$name, at $$(date +%T)"; \
+	  bash -c "set -o pipefail; $$command" || { echo "signoff: FAIL step $$step, $$name"; failed="$$failed $$step"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Supply feed points of the top, from its routed DEF
 .PHONY: power-sources
