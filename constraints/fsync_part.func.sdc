@@ -10,6 +10,12 @@ create_clock -name clk_d4 -period 34.72 -waveform {0 4.34} [get_ports clk_d4]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Crossings between the three clocks
+# The top drives each clock through a trunk of its own, about 3 ns long, and in flat timing the 5% derates on those unshared trunks take about 0.3 ns of hold from every crossing. The extra hold uncertainty makes the partition keep that margin on its own.
+foreach {launch capture} {clk_core clk_d2 clk_d2 clk_core clk_core clk_d4 clk_d4 clk_core clk_d2 clk_d4 clk_d4 clk_d2} {
+    set_clock_uncertainty -hold 0.40 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

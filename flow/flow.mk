@@ -6,6 +6,7 @@ PART_NETLIST ?= build/synth/fsync_part/netlist.v
 TOP_NETLIST ?= build/synth/fsync_top/netlist.v
 PART_SDC ?= constraints/fsync_part.func.sdc
 TOP_SDC ?= constraints/fsync_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/fsync_top.shift.sdc
 FLOW_LIBRARY := flow/common.tcl flow/die.tcl flow/domains.tcl flow/scan/swap.tcl flow/scan/stitch.tcl flow/scan/lockup.tcl $(pnr_inputs)
 CLOCK_LIBRARY := flow/clock/trees.tcl
 PYTHON_EXE ?= python3
@@ -103,7 +104,7 @@ $(part)/fsync_part_%.lib: $(part)/views.sum
 
 # Top stages
 
-top_env = FLOW_OUT=$(top) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_PART_DIR=$(part)
+top_env = FLOW_OUT=$(top) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_PART_DIR=$(part)
 
 $(top)/floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/floorplan.tcl FORCE
 	$(sum_inputs)
@@ -133,7 +134,12 @@ $(top)/cts.sum: $(top)/place.odb $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) $(TOP_
 $(top)/cts.odb: $(top)/cts.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/cts.tcl,$(top)/cts.log)
 
-$(top)/route.sum: $(top)/cts.odb $(TOP_SDC) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/route.tcl FORCE
+$(top)/shift.sum: $(top)/cts.odb $(TOP_SHIFT_SDC) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/shift.tcl FORCE
+	$(sum_inputs)
+$(top)/shift.odb: $(top)/shift.sum
+	$(top_env) $(call pnr_run,flow/fsync_top/shift.tcl,$(top)/shift.log)
+
+$(top)/route.sum: $(top)/shift.odb $(TOP_SDC) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/route.tcl FORCE
 	$(sum_inputs)
 $(top)/route.odb $(top)/route_global.def $(top)/route.guide $(top)/route.adjustments &: $(top)/route.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/route.tcl,$(top)/route.log)

@@ -11,7 +11,7 @@ proc new_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [new_clock_net $name]
+  set output [new_clock_net ${name}_net]
   [$inst findITerm X] connect $output
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]

@@ -57,7 +57,7 @@ note "[llength $block_port_buffers] ports wired straight to partition pins"
 foreach port $forwarded_clock_ports {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
-  set net [odb::dbNet_create $block ${port}_port]
+  set net [odb::dbNet_create $block ${port}_port_net]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $forwarded_clock_buffer] ${port}_port]
   [$buffer findITerm A] connect [$bterm getNet]
@@ -146,6 +146,32 @@ set mux_net [[[$block findInst $mux] findITerm X] getNet]
 set shift_offset [expr {[mean_pin_latency clk_core [list $mux/$root_pin] slow] - [mean_pin_latency pclk [list $mux/$pclk_pin] slow]}]
 set target [expr {[clock_mean_latency clk_core_gated slow] - $shift_offset}]
 delay_branch pclk $mux_net $target slow $balance_buffer $balance_tolerance
+
+# Delay the root's own early registers. The divider and the synchronizers
+# beside it sit next to the root and took the edge 0.4 ns before the
+# partitions' core registers, which spread the core domain past its skew
+# limit in flat timing.
+set core_target [clock_mean_latency clk_core_gated slow]
+lassign [sink_latencies clk_core slow] root_flops root_macros
+set early_pins {}
+dict for {name latency} $root_flops {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {$latency < $core_target - $root_skew_allowance && $clock_pin ne "NULL"} {
+    dict lappend early_pins [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+set index 0
+dict for {net_name pins} $early_pins {
+  set box [[[lindex $pins 0] getInst] getBBox]
+  lassign [new_clock_buffer root_early_$index $balance_buffer [$block findNet $net_name] \
+    [micron [$box xCenter]] [micron [$box yMin]]] buffer output
+  foreach pin $pins {
+    move_iterm $pin $output
+  }
+  delay_branch clk_core $output [expr {$core_target - $root_skew_allowance / 2}] slow $balance_buffer $balance_tolerance
+  incr index
+}
+note [format "%d early root registers delayed towards %.3f ns" [tcl::mathop::+ 0 {*}[lmap pins [dict values $early_pins] {llength $pins}]] $core_target]
 
 connect_supplies
 detailed_placement

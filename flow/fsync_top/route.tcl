@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/fsync_top/setup.tcl
 
-open_stage cts $timing_corners
+open_stage shift $timing_corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
