@@ -531,8 +531,12 @@ for {set index 0} {$index < $target_chains} {incr index} {
     fail "scan: chain $index ends on the synchronizer stage $last_flop"
     continue
   }
-  if {$level eq "fsync_top" && $sequence ne {u_part0 latch u_part1 latch u_part2 latch u_part3 latch}} {
+  if {$level eq "fsync_top" && $sequence ne {u_part0 u_part1 u_part2 u_part3}} {
     fail "scan: top chain $index runs through $sequence"
+    continue
+  }
+  if {$level eq "fsync_part" && $sequence ne {latch}} {
+    fail "scan: chain $index ends on [expr {[llength $sequence] ? $sequence : {no lockup latch}}]"
     continue
   }
   incr chains_ok

@@ -21,7 +21,7 @@ global_placement -timing_driven -routability_driven -density $placement_density
 note "first global placement done"
 
 # Stitch the chains by location and place again around them
-set stitched [stitch_scan_chains $scan_chains scan_in scan_out $sync_first_stage]
+set stitched [stitch_scan_chains $scan_chains scan_in scan_out $sync_first_stage $lockup_master]
 note "stitched $stitched flops into $scan_chains chains"
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
 

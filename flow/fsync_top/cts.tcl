@@ -57,10 +57,16 @@ note "[llength $block_port_buffers] ports wired straight to partition pins"
 foreach port $forwarded_clock_ports {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
-  set net [odb::dbNet_create $block ${port}_port_net]
+  set source [$bterm getNet]
+
+  # Free the port's name for the port's own net. A netlist written from the
+  # layout joins a net of the port's name to the port, which would short
+  # the gate's output to the buffer's.
+  $source rename ${port}_source
+  set net [odb::dbNet_create $block $port]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $forwarded_clock_buffer] ${port}_port]
-  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
   $bterm disconnect
   $bterm connect $net

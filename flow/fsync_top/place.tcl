@@ -27,7 +27,7 @@ foreach inst [block_instances] {
   }
 }
 set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
-stitch_top_chains $scan_chains $partitions clk_core $lockup_master $sync_first_stage
+stitch_top_chains $scan_chains $partitions $sync_first_stage
 connect_supplies
 global_placement -incremental -timing_driven -density $placement_density
 

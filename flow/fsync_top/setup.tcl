@@ -96,4 +96,3 @@ set placement_density 0.55
 set scan_chains 8
 set scan_enable_port scan_en
 set sync_first_stage *stage_1*
-set lockup_master sg13g2_dllrq_1

@@ -99,9 +99,16 @@ proc move_sync_from_end {chain first_stage_pattern} {
   return [concat [lreplace $chain $index $index] [list $keep]]
 }
 
-# Stitch scan_in[i] through chain i to scan_out[i]
-proc stitch_scan_chains {chains in_port out_port first_stage_pattern} {
+# Stitch scan_in[i] through chain i and a lockup latch to scan_out[i]. The
+# low-enable latch holds the last bit through the high clock phase, so that
+# skew between this block and the next on the chain can't eat the hold time.
+proc stitch_scan_chains {chains in_port out_port first_stage_pattern lockup_master} {
+  set block [ord::get_db_block]
   set flops [scan_flops]
+  set latch_master [[ord::get_db] findMaster $lockup_master]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_exit_tie]
+  set tie_net [odb::dbNet_create $block scan_exit_reset_n]
+  [$tie findITerm L_HI] connect $tie_net
   set index 0
   foreach chain [order_chains $flops $chains] {
     set chain [move_sync_from_end $chain $first_stage_pattern]
@@ -114,8 +121,24 @@ proc stitch_scan_chains {chains in_port out_port first_stage_pattern} {
       $scan_input connect $previous
       set previous [net_of_output $flop Q]
     }
+
+    # End on a latch clocked like the last flop, next to it
+    set last [lindex $chain end]
+    set latch [odb::dbInst_create $block $latch_master scan_exit_$index]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+    [$latch findITerm RESET_B] connect $tie_net
+    set previous [odb::dbNet_create $block scan_exit_${index}_q]
+    [$latch findITerm Q] connect $previous
+    set box [$last getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    if {$index == 0} {
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+    }
     drive_port ${out_port}\[$index\] $previous
-    puts "scan: chain $index holds [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    puts "scan: chain $index holds [llength $chain] flops and a lockup latch, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     incr index
   }
   return [llength $flops]

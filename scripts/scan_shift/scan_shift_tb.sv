@@ -72,9 +72,12 @@ module scan_shift_tb;
     $display("scan: shifting %0d cycles of %0d ns, alternating then random bits, %0d reset nets watched",
              cycles, PERIOD / 1ns, RESETS);
 
-    // Sample, then drive the next bit, at each falling edge
+    // Sample, then drive the next bit, a quarter period after each falling
+    // edge. A chain that ends on a lockup latch changes its output at the
+    // falling edge itself.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge shift_clock);
+      #(PERIOD / 4);
       check_outputs(cycle);
       check_resets(cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
