@@ -93,4 +93,9 @@ input_pct = [0, 45]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the layout flow after the floorplan"
+reason = "scan flops, chains and their lockup latches are put in by the layout flow after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_exit_*"]
+reason = "each scan chain ends on a lockup latch, put in by the layout flow, which holds the last bit through the high clock phase for the next block on the chain"

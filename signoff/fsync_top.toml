@@ -64,4 +64,35 @@ output_pct = [0, 25]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are put in by the layout flow after the floorplan"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB bus is 32 bits wide and the widest register, TS_PRESET, has 28 bits"
+
+# Clock-domain crossings between pclk and the core family
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each raw reset reaches only the reset synchronizer of its own clock, which releases it on that clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen.core_release", "u_clkgen.sync_error", "u_regs.config_valid", "u_regs.config_request", "u_regs.config_acknowledge", "u_regs.snapshot_request", "u_regs.snapshot_acknowledge"]
+reason = "single-bit levels and the toggles of the configuration and snapshot handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.holding"]
+reason = "the configuration holding register stays unchanged for the whole round trip (assertion holding_stable), and clk_core loads it only through the shadow gate, which opens on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+reason = "the counter snapshot is written only while a request is pending, and pclk copies it only through the copy gate, which opens on the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.ts_preset"]
+reason = "TS_PRESET is used only while the core family is held in reset, when it loads the timestamps, and the core family leaves reset many pclk cycles after the last write that software may make; a write during traffic reaches only registers that are read at the next reset"
