@@ -92,9 +92,10 @@ Scan
 The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``
 on the west edge. Top chain ``i`` runs through chain ``i`` of ``u_part0``,
 ``u_part1``, ``u_part2`` and ``u_part3`` and then through the top's own
-segment, with a lockup latch at each partition exit. A chain holds 951 or
-952 flops in each partition and 260 or 261 at the top, 4,064 to 4,069 in
-all in the placement of commit 19ba2aa, and a load takes 163 us at 25 MHz.
+segment. Each partition chain ends on a lockup latch at the partition's
+exit. A chain holds 951 or 952 flops in each partition and 260 or 261 at the
+top, 4,064 to 4,069 in all in the placement of commit c813a2b, and a load
+takes 163 us at 25 MHz.
 The stitched netlist in the hand-off gives the length of each chain.
 
 To shift, hold ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and

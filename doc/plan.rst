@@ -480,8 +480,10 @@ tester holds both reset pins inactive during shift.
 Every flop is a mux-D scan flop with reset. Eight chains run in each
 partition, stitched by location after the first global placement. Top chain
 ``i`` runs through chain ``i`` of ``u_part0`` to ``u_part3`` and then the top's
-own segment, with a lockup latch at each partition exit. No chain ends on a
-synchronizer's first stage. The scan ports are in the RTL of both levels,
+own segment. Each partition chain ends on a lockup latch at the partition's
+exit, clocked like the chain's last flop, so the top joins the partitions'
+scan pins directly, as its RTL does. No chain ends on a synchronizer's first
+stage. The scan ports are in the RTL of both levels,
 with ``scan_out`` tied low until stitching.
 
 Floorplan
