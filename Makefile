@@ -11,11 +11,13 @@ include scripts/flat.mk
 
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
+CI_JOBS ?= $(shell nproc)
 
 .PHONY: ci ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 ci:
-	@echo "ci: step 1 of 5, function checks ($(CI_FUNCTION_CHECKS)) at $$(date +%T)"
+	@echo "ci: step 1 of 5, function checks ($(CI_FUNCTION_CHECKS) at both levels, $(CI_TOP_CHECKS) at the top) at $$(date +%T)"
 	@$(MAKE) --no-print-directory ci-function
 	@echo "ci: step 2 of 5, partition synthesis and layout through global placement at $$(date +%T)"
 	@$(MAKE) --no-print-directory ci-flow
@@ -27,9 +29,11 @@ ci:
 	@$(MAKE) --no-print-directory ci-floorplan
 	@echo "ci: all steps passed at $$(date +%T)"
 
+# The top's draw of mutants covers the partition's modules too, so
+# mutants and coverage run once, at the top
 ci-function:
-	signoff run signoff/fsync_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/part_function
-	signoff run signoff/fsync_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top_function
+	signoff run signoff/fsync_part.toml -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/part_function
+	signoff run signoff/fsync_top.toml -j $(CI_JOBS) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function
 
 # The layout stages stop on an unconstrained endpoint, a constraint that
 # matches nothing, a macro out of place and a supply pin off the grid.
