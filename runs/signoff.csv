@@ -1,0 +1,15 @@
+name,figure,value
+fsync_part,bench_stream_ksps,400.026
+fsync_part,cell_area_um2,725892
+fsync_part,core_area_um2,2.09252e+06
+fsync_part,die_area_um2,2.12088e+06
+fsync_part,excepted_endpoints,15410
+fsync_part,exceptions,6
+fsync_part,hold_slack_ns,0.09795
+fsync_part,max_delays_ns,40
+fsync_part,period_ns,8.68
+fsync_part,power_mw,13.6847
+fsync_part,setup_slack_ns,1.32819
+fsync_part,synth_cells,22553
+fsync_part,timed_endpoints,46316
+fsync_part,wire_length_um,2.2264e+06
