@@ -69,3 +69,43 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 724,350 (cells)
      - :doc:`part_signoff_first`
+   * - second whole sign-off of the partition (gate-level runs fail from all ones)
+     - ``fsync_part``
+     - sign-off
+     - 1.404
+     - 0
+     - 0.064
+     - 0
+     - 0 (DRC clean)
+     - 724,350 (cells)
+     - :doc:`part_signoff_second`
+   * - first flat timing, after its fixes (flow extraction)
+     - both, flat
+     - GDS
+     - 1.167
+     - 0
+     - 0.081 (shift, fast)
+     - 0
+     - 
+     - 
+     - :doc:`flat_first`
+   * - first sign-off checks of the top, after their fixes
+     - ``fsync_top``
+     - GDS
+     - 1.180
+     - 0
+     - 0.105
+     - 0
+     - 
+     - 238,530 (cells)
+     - :doc:`top_signoff_probe`
+   * - partition sign-off that passed
+     - ``fsync_part``
+     - sign-off
+     - 1.328
+     - 0
+     - 0.098
+     - 0
+     - 0 (DRC clean)
+     - 725,892 (cells)
+     - :doc:`part_signoff_pass`
