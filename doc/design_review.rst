@@ -108,7 +108,7 @@ First review
        during shift.
      - Scan shift simulation script through every chain, with alternating
        and random patterns, on the routed netlists of both levels
-     - passes (scan shift on the placed netlists; routed netlists not yet run)
+     - passes (scan shift on the routed netlists of both levels, commit c813a2b)
    * - 7
      - The SRAMs power up unknown, so the first reads carried X into the
        scores, the window flags, ``hyp_valid`` and ``dsc_valid``. After
@@ -121,7 +121,8 @@ First review
      - Four-state reset simulation script, gate-level runs of the sign-off
        command from random starts, ``test=dead_time`` (a frame just after
        the dead time)
-     - passes (bench and reset X-check; gate-level runs not yet judged)
+     - passes (bench, reset X-check on the routed netlists, and the gate-level
+       runs of both sign-offs from random starts and all ones)
    * - 8
      - The descriptor port had neither clk_d2 nor its phase at the boundary.
        A consumer on the 115.2 MHz root saw ``dsc_valid`` for two root cycles
@@ -134,7 +135,8 @@ First review
      - Sign-off timing of the descriptor port against ``dsc_clk`` at both
        corners. The testbench samples descriptors on ``dsc_clk`` in every
        run, and ``test=backpressure`` moves ``dsc_ready``.
-     - open (bench passes; sign-off timing of the top not yet run)
+     - passes (top sign-off timing, and the crossing table's descriptor port
+       rows from flat timing)
    * - 9
      - An 850 x 1,600 um outline at 52% left 20.7 um2 a cell once the SRAMs
        were placed, while the per-stream state alone needs thousands of scan
@@ -169,7 +171,8 @@ First review
        multicycle exception.
      - Placed and routed timing of the top SRAM paths in the run record,
        setup at the slow corner and hold at the fast corner
-     - open (top SRAM paths met in the routed top; not yet quoted from a sign-off run)
+     - passes (crossing table, top SRAM rows: setup at least 1.1 ns slow,
+       hold at least 0.17 ns fast)
 
 Second review
 -------------
@@ -211,7 +214,8 @@ Second review
        of each copy.
      - RTL assertion in the register file, and the clock-domain crossing
        check of the sign-off command
-     - passes (RTL assertion; crossing check of the top not yet run)
+     - passes (RTL assertion, and the top's crossing check with the holding
+       register listed as qualified data)
    * - 15
      - Scoreboard slots were expired against the current time. A frame that
        waited in the store could find the slot of a frame it overlaps
