@@ -502,7 +502,9 @@ the die, or of the partition where the text says so.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze. Utilization counts standard cells and
+The outline is fixed at RTL freeze. The RTL froze at its content of commit
+309754c, after the sign-off runs of both levels on it, with the outline
+below. Utilization counts standard cells and
 macros over the partition core, as the sign-off placement figure does, and
 is 52%. The cell area ``A_cells`` is summed from the cells' LEF sizes, with
 every flop counted at the size of the scan flop that replaces it
@@ -546,13 +548,12 @@ core area                            2,092,520 um2
 outline                              962.40 x 2,203.74 um
 utilization with the margin          52.0%
 utilization at placement             48.2%
-utilization routed                   51.1%
+utilization routed                   51.2%
 ==================================== ================================
 
-The last two figures come from the run of the record "Partition clock trees
-and routing" (its floorplan check and its final area report). The buffers
-of placement, the trees and timing repair added 92,910 um2 there, 14.7% of
-``A_cells``, inside the 17.5% allowed.
+The last two figures come from the floorplan check on the placed and the
+routed partition of commit 0e081b1, the layout of the record "Partition
+sign-off that passed". The sign-off run there gives 725,892 um2 of cells.
 
 Most of ``A_cells`` is state that this specification fixes in registers:
 
