@@ -109,3 +109,13 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 725,892 (cells)
      - :doc:`part_signoff_pass`
+   * - top sign-off
+     - ``fsync_top``
+     - sign-off
+     - 1.180
+     - 0
+     - 0.105
+     - 0
+     - 0 (DRC clean)
+     - 238,526 (cells)
+     - :doc:`top_signoff`
