@@ -131,7 +131,11 @@ router can reach the monitor from the north and the east.
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds the views from the routed databases.
+The hand-off will hold these views of the routed databases. The Makefile has
+no target yet that gathers them: ``make layout-part layout-top`` builds the
+GDS of both levels, the partition's LEF and Liberty views, the routed
+netlists and the SPEF in ``build/flow``, and the top's own LEF and Liberty
+views are not written yet.
 
 ========== =========================================================
 view       content
