@@ -119,3 +119,13 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 238,526 (cells)
      - :doc:`top_signoff`
+   * - first make signoff from a clean clone (top record row missing at that commit)
+     - both
+     - sign-off
+     - 1.180 (top), 1.328 (partition)
+     - 0
+     - 0.105 (top), 0.098 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 
+     - :doc:`make_signoff_first`
