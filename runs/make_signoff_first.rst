@@ -35,3 +35,19 @@ the crossing table page.
 
 The clone had no locked copy of the limits beside it, so lock is N/A in
 both runs; CI compares it on every landing.
+
+Top rerun with its record
+-------------------------
+
+The top's whole sign-off was then repeated in the same clone at commit
+``7e9460c``, which holds the top's row, with the partition's run of this
+``make signoff`` beside it. Every check passed, record included:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fsync_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+This is not one ``make signoff`` run, so the design is not counted as
+signed off until the next such run passes whole.
