@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/antenna.mk
 
 # Continuous integration
 
@@ -61,6 +62,7 @@ routed_netlists := SCAN_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v SCAN_TOP_N
   XCHECK_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v XCHECK_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v
 signoff_steps := \
   "layout of both levels|$(MAKE) --no-print-directory layout-part layout-top FLOW_THREADS=$(SIGNOFF_JOBS)" \
+  "antennas across the partition edge, in the background|rm -f $(ANTENNA_DIR)/*.lyrdb $(ANTENNA_DIR)/*.txt && $(MAKE) --no-print-directory -j 2 $(antenna_layouts_made) antenna-strict antenna-strict-case ANTENNA_THREADS=3" \
   "floorplan targets on the routed layouts|$(MAKE) --no-print-directory layout-check" \
   "feed points up to date|$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/fsync_top.sources.toml" \
   "sign-off of fsync_part|signoff run signoff/fsync_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
@@ -71,14 +73,20 @@ signoff_steps := \
 
 .PHONY: signoff
 signoff:
-	@failed=""; step=0; \
+	@failed=""; step=0; mkdir -p $(ANTENNA_DIR); \
 	for entry in $(signoff_steps); do \
 	  step=$$((step + 1)); name="$${entry%%|*}"; command="$${entry#*|}"; \
-	  echo "signoff: step $$step of 8, $$name, at $$(date +%T)"; \
-	  bash -c "set -o pipefail; $$command" || { echo "signoff: FAIL step $$step, $$name"; failed="$$failed $$step"; }; \
+	  echo "signoff: step $$step of 9, $$name, at $$(date +%T)"; \
+	  case "$$name" in \
+	    *"in the background") background=$$step; bash -c "$$command" > $(ANTENNA_DIR)/signoff_step.log 2>&1 & pid=$$! ;; \
+	    *) bash -c "set -o pipefail; $$command" || { echo "signoff: FAIL step $$step, $$name"; failed="$$failed $$step"; } ;; \
+	  esac; \
 	done; \
+	echo "signoff: waiting for step $$background at $$(date +%T)"; \
+	if wait $$pid; then grep "^antenna" $(ANTENNA_DIR)/signoff_step.log; \
+	else tail -20 $(ANTENNA_DIR)/signoff_step.log; echo "signoff: FAIL step $$background"; failed="$$failed $$background"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	echo "signoff: every step passed at $$(date +%T)"
 
 # Supply feed points of the top, from its routed DEF
 .PHONY: power-sources
