@@ -129,3 +129,13 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 
      - :doc:`make_signoff_first`
+   * - antennas across the partition edge, stricter deck, with its bad case
+     - both
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 antenna markers (bad case 514)
+     - 
+     - :doc:`antenna_boundary`
