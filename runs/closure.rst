@@ -1,0 +1,253 @@
+Closure record
+==============
+
+Both levels of the frame synchronizer close at 8.68 ns in functional and
+shift mode, at the slow and the fast corner, with 5% OCV. The partition
+(``fsync_part``) is hardened once and placed four times, and the top
+(``fsync_top``) times it through its Liberty views, while flat timing of
+the top over the four routed partitions covers the paths across the edge.
+Each class of violation met on the way is listed below with the run that
+showed it. A class that never failed is listed with a run that showed it
+clean.
+
+Classes of violation
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 26 26 10 10
+
+   * - class
+     - run that showed it
+     - cause
+     - fix at the cause
+     - before
+     - after
+   * - setup
+     - No recorded run. One miss at the placement of the top, before commit ``6cdcc4a``.
+     - The scan segments of the top did not start near the scan outputs of the last partition or end near the scan pins on the west edge.
+     - The segments of the top run east to west in horizontal stripes.
+     - not recorded
+     - +1.107 ns at placement of the top, +1.180 ns top sign-off, +1.328 ns partition sign-off
+   * - hold, functional mode, inside the partition
+     - :doc:`part_route`, first balanced trees
+     - The trees were balanced on plain wire estimates, which put the clk_core and clk_d4 trees 0.2 ns later than extraction does, so the clk_d2 tree came out 0.63 ns late.
+     - The wire estimates use the router's extraction rules.
+     - -0.502 ns at 60 clk_core ends, -0.40 ns at 84 clk_d2 ends
+     - +0.083 ns
+   * - hold, functional mode, flat
+     - :doc:`flat_first`
+     - The 5% derates on the unshared trunks of the top (about 3 ns each) take about 0.3 ns from every crossing inside a partition, which the partition timed alone does not see.
+     - The functional constraints of the partition give the six crossings between its clocks 0.40 ns of hold uncertainty (146 more hold buffers).
+     - -0.028 ns at 8 endpoints, fast corner
+     - +0.091 ns (flow extraction), +0.071 ns on the sign-off layouts
+   * - hold, shift mode
+     - :doc:`top_route` (trunks delayed 0.53 ns), then :doc:`flat_first`
+     - In shift the register file runs on the root through its clock mux, and the flow repaired hold in functional mode only.
+     - The register file clock is delayed to the core family, and the top repairs shift-mode hold in a stage of its own.
+     - -0.102 ns at 106 to 174 ends in the register file, then -0.028 ns flat at 11 endpoints
+     - +0.081 ns flat (flow extraction), +0.105 ns top sign-off
+   * - slew and capacitance
+     - :doc:`top_route` (port buffers everywhere)
+     - The nearest rows for a sample-port buffer lie above the partitions, 4.6 mm of wire away.
+     - The sample ports are wired straight to their partition pins 20 um away, and ``dsc_clk`` is buffered at its port.
+     - 2.85 ns at ``u_part2/smp_data[4]`` (limit 2.507 ns), 437 fF on the port buffers
+     - 0.183 ns (limit 0.595 ns) and 37.28 fF (limit 64 fF) at top sign-off
+   * - skew
+     - :doc:`flat_first`
+     - The divider and the synchronizers beside the root (13 registers) took the edge 0.4 ns before the core registers of the partitions, because the trunk buffers were added after the trees had been balanced.
+     - The top delays these early root registers to the mean latency of the core family.
+     - 0.633 ns, clk_core over the whole die (limit 0.6 ns)
+     - 0.269 ns (flow extraction), 0.294 ns on the sign-off layouts
+   * - global-route overflow, partition
+     - :doc:`part_global_route`
+     - Clustering gave every cell the one domain that its loads share, so the eight-way read selection of the hypothesis table was fenced into the 64 um d2 band and all 2,304 table bits crossed its border.
+     - A cell joins a domain only when its feeding registers belong to it too. The bands are sized at 40% density, and placement is routability-driven with a Metal2 reserve of 0.5.
+     - 28,432 tracks on 9,935 gcell edges
+     - 0
+   * - global-route overflow, top
+     - :doc:`top_route`
+     - The strip above the partitions carries the trunks and every partition pin net, and the input diodes in its lowest rows crowded the wires that leave the pins.
+     - The Metal2 and Metal3 reserves are 0.4 and 0.35, the input diodes stand eight rows into the band, and global routing runs without timing priority.
+     - one track at up to five gcell edges
+     - 0
+   * - DRC
+     - Not met. Clean in :doc:`part_signoff_first`, the first DRC run, and in :doc:`top_signoff`.
+     - none
+     - none
+     - 0 (862 rules)
+     - 0
+   * - LVS
+     - :doc:`top_signoff_probe`
+     - LVS of the top treats the partition as a black box and needs a whole sign-off of the partition on the same GDS, which that run did not have.
+     - The partition is signed off first on the same GDS, which is the order of ``make signoff``.
+     - 13 of 14 items, error on ``inside/fsync_part``
+     - 13 of 13 items at top sign-off
+   * - antennas inside a level
+     - Not met. Clean in :doc:`part_route`, :doc:`top_route` and both sign-off runs.
+     - none
+     - none
+     - 0 violations after 114 bridges on 114 nets (partition)
+     - 0 nets at either level
+   * - antennas across the partition edge
+     - :doc:`top_route`, which lists the stricter antenna check of the top as not run
+     - The abstract of the partition carries no antenna figures, so the check at the top cannot see the gates and drivers behind a partition pin.
+     - A diode stands above each partition input and beside each gate that a partition drives (559 in that run, 535 in the sign-off layouts), and :doc:`antenna_boundary` checks the merged GDS by the kit's stricter deck (``make antenna-strict``).
+     - not run; 802.8 by the stricter deck with the partition diodes taken out
+     - 0 over 200, worst 199.7 at the top and 198.5 in the partition
+
+Timing
+------
+
+Setup never failed in a recorded run. The tightest path found early was the
+one-cycle crossing from the clk_core configuration register into the DC
+shifter of the ingress, with 0.16 ns of slack. The ingress now registers the
+shift in the clk_d4 domain, which leaves 7.35 ns.
+
+Every hold failure came from clock timing that the hold repair did not see.
+Inside the partition it was the wire estimate behind tree balancing. Across
+the hierarchy it was the derate on the trunks of the top. Note that the
+0.40 ns of hold uncertainty on the crossings of the partition is a margin kept
+for those trunks, not a limit of the specification. If you change the trunks
+or the derates, run flat timing again before you touch that figure. In shift
+mode the register file moves onto the root, so its hold paths exist in that
+mode alone, and the first sign-off timing of the top read +0.0097 ns there
+before the top got a shift-mode repair stage.
+
+Clocks and electrical
+---------------------
+
+The first sign-off timing of the partition, on the 64-stream layout, failed
+``port_buffers`` on 39 outputs driven straight from flops. The clock-tree
+stage now buffers every port that switches, and sign-off reports none. The
+worst skew between clk_core and a divided clock at the crossing flops is
+0.087 ns in the partitions and 0.244 ns at the top, as the Crossing table
+page gives it.
+
+Physical checks
+---------------
+
+DRC ran the 862 rules of the kit without its density rules, and the SRAMs
+are black boxes to DRC and LVS, so neither is checked here. The antennas
+of the nets across the partition edge, which the sign-off command can't
+see, are checked by the project's own run of the kit's stricter deck
+(:doc:`antenna_boundary`).
+
+Worst paths
+-----------
+
+The paths below come from the counted run (see the run table).
+
+Each group gives the three worst paths of one check at one corner over both
+modes. A path marked "both" has the same slack in func and shift mode to
+within 0.001 ns. Slack is in ns, with 5% OCV and an uncertainty of 0.26 ns
+for setup and 0.05 ns for hold. Recovery counts as setup. Register names
+leave out the suffix that synthesis appends (``$_DFF_PN0_`` and the like).
+The top times the partitions through their Liberty views, so top paths 4 to
+6 end at a partition pin.
+
+Partition:
+
+=== ===== ====== ===== ============================================ ============================================= =====
+no. check corner mode  start point                                  end point                                     slack
+=== ===== ====== ===== ============================================ ============================================= =====
+1   setup slow   func  ``u_reset_retime.stages[3]/Q``               ``u_peak.u_table.hyp_data[20]/RESET_B``       1.328
+2   setup slow   func  ``u_reset_retime.stages[3]/Q``               ``u_peak.u_table.hyp_data[23]/RESET_B``       1.328
+3   setup slow   func  ``u_reset_retime.stages[3]/Q``               ``u_peak.u_table.hyp_data[19]/RESET_B``       1.329
+4   setup fast   func  ``scan_exit_7/Q``                            ``scan_out[7]``                               1.704
+5   setup fast   func  ``scan_exit_6/Q``                            ``scan_out[6]``                               1.732
+6   setup fast   func  ``scan_exit_2/Q``                            ``scan_out[2]``                               1.734
+7   hold  slow   both  ``u_history.pin_write_data[98]/Q``           ``u_history.u_sram_b.u_macro/A_DIN[34]``      0.255
+8   hold  slow   both  ``u_history.pin_write_data[27]/Q``           ``u_history.u_sram_a.u_macro/A_DIN[27]``      0.264
+9   hold  slow   both  ``u_history.pin_write_data[84]/Q``           ``u_history.u_sram_b.u_macro/A_DIN[20]``      0.269
+10  hold  fast   both  ``u_peak.u_table.g_entry[3].first[49]/Q``    ``u_peak.u_table.g_entry[2].first[113]/SCD``  0.098
+11  hold  fast   both  ``u_peak.u_table.g_entry[5].first[77]/Q``    ``u_peak.u_table.g_entry[6].second[65]/SCD``  0.099
+12  hold  fast   both  ``u_history.pin_write_data[64]/Q``           ``u_history.u_sram_b.u_macro/A_DIN[0]``       0.099
+=== ===== ====== ===== ============================================ ============================================= =====
+
+What to try next in the partition:
+
+1. The retimed reset reaches the record word through 29 repair buffers in
+   series, so a buffer tree built for the reset net would gain margin and
+   save most of those cells.
+2. The same chain feeds this bit, and because it switches only at reset it
+   costs area and leakage, not switching power.
+3. A further retime stage on clk_d2 would give the record word a whole
+   clk_d2 period, but that is an RTL change and needs a reason under the
+   freeze.
+4. The exit latch is open in every low clock phase, so in functional mode it
+   passes the changes of the last chain flop onto 83 to 93 fF of top wire,
+   and holding it closed while ``scan_en`` is low would save that power.
+5. Same as 4 for chain 6, whose exit latch runs on clk_d2 in functional
+   mode.
+6. Same as 4 for chain 2, which keeps 1.40 ns at the slow corner, so only
+   power is worth pursuing here.
+7. Two delay cells (0.86 ns at the slow corner) cover the 1.01 ns input hold
+   of the SRAM, and a later clock branch for the write-word registers would
+   let most of them go, once the paths into those registers are checked.
+8. The write side, here on SRAM A, has at least 6.9 ns of setup to the SRAM
+   pins, so it can pay for the later branch of 7.
+9. Same as 7 on another bit of SRAM B, which holds 64 of the 144 write bits,
+   so the saving scales with that count.
+10. This scan hop joins two table entries behind different clock gates 0.10
+    ns apart, and stitching the flops of each entry in one run behind its
+    own gate would give such hops margin.
+11. Same as 10, between the first-chunk gate of entry 5 and the second-chunk
+    gate of entry 6.
+12. The repair stopped at its 0.1 ns margin with one delay cell, and the
+    later write branch of 7 would give this bit margin too.
+
+Top:
+
+=== ===== ====== ===== ============================================== ================================================= =====
+no. check corner mode  start point                                    end point                                         slack
+=== ===== ====== ===== ============================================== ================================================= =====
+1   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[2]``       ``u_hypstore.rec_data[2]/D``                      1.180
+2   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[0]``       ``u_hypstore.rec_data[0]/D``                      1.183
+3   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[46]``      ``u_hypstore.rec_data[46]/D``                     1.209
+4   setup fast   func  ``u_part2/scan_out[0]``                        ``u_part3/scan_in[0]``                            3.297
+5   setup fast   func  ``u_part2/scan_out[7]``                        ``u_part3/scan_in[7]``                            3.312
+6   setup fast   func  ``u_part0/scan_out[7]``                        ``u_part1/scan_in[7]``                            3.315
+7   hold  slow   func  ``u_egress.dsc_data[15]/Q``                    ``dsc_data[15]`` (port)                           0.316
+8   hold  slow   func  ``u_egress.dsc_data[20]/Q``                    ``dsc_data[20]`` (port)                           0.318
+9   hold  slow   func  ``u_egress.dsc_data[2]/Q``                     ``dsc_data[2]`` (port)                            0.330
+10  hold  fast   shift ``u_reset_retime.stages[3]/Q``                 ``u_regs.u_sync_error_sync.stage_1/SCD``          0.105
+11  hold  fast   shift ``u_regs.u_config_request_sync.stage_1/Q``     ``u_regs.u_config_acknowledge_sync.stage_1/SCD``  0.109
+12  hold  fast   both  ``u_viterbi.g_word[2].kept[58]/Q``             ``u_viterbi.g_word[4].kept[36]/SCD``              0.112
+=== ===== ====== ===== ============================================== ================================================= =====
+
+What to try next at the top:
+
+1. The capture registers take their clk_d2 edge at 3.37 ns and the SRAM its
+   clock at 3.55 ns, so a capture branch about 0.18 ns later would add that
+   much margin, and the SRAM-to-capture hold of 1.99 ns at the fast corner
+   leaves room for it.
+2. The SRAM output drives a single flop here (6 fF), so there is no driver
+   to resize and the margin has to come from the clock as in 1.
+3. Almost all of this path is the 6.80 ns access of the SRAM at the slow
+   corner, so neither area nor power can be saved on it.
+4. This hop is used only in shift, where the worst such hop has 16.8 ns, and
+   holding the exit latch of the partition closed in functional mode
+   (partition path 4) would stop its 83 fF wire from switching.
+5. Same as 4, with 93 fF of wire.
+6. The five worst hops, between all three pairs of neighbours, lie within
+   0.03 ns of each other, which shows that the trunks stay matched, so no
+   placement change is needed.
+7. ``dsc_clk`` leaves its port 1.39 ns after the data registers take their
+   clock, because its gate hangs at the end of 24 root-tree buffers, so
+   these outputs carry two delay cells each (about 1.1 ns), and feeding the
+   gate from an earlier point of the root would save them.
+8. The ``dsc_clk`` gate also drives 169 fF with a 1.06 ns transition at the
+   slow corner, within the 2.5 ns limit of the cell, and a gate placed near
+   the north-edge port would give the SoC a sharper edge.
+9. When the clock is moved, keep at least the 0.19 ns that these outputs
+   show at the fast corner, because the minimum output delay of the port is
+   0 ns.
+10. In shift the register file takes the root 0.18 ns after the core family
+    through its clock mux, so a delay cell covers this hop, and stitching
+    the register file flops in one run per chain would leave fewer such
+    hops.
+11. Same as 10, from a clk_core synchronizer to a pclk one.
+12. This hop joins two capture words of the decoder behind different gates
+    and carries no delay cell, so ordering the flops of each word together
+    would give it margin, as in partition path 10.
