@@ -56,7 +56,7 @@ clock-skew: $(addsuffix /done,$(flat_func))
 # FLAT_TABLE_DOC names it
 crossing-table: $(addsuffix /done,$(flat_func))
 	rm -f $(flat_run)/crossing_table.csv $(flat_run)/crossing_table.rst
-	@status=0; $(flat_limits) tclsh $(flat_scripts)/table.tcl $(flat_func) \
+	@status=0; FLAT_COMMIT=$$(git rev-parse --short HEAD 2>/dev/null) $(flat_limits) tclsh $(flat_scripts)/table.tcl $(flat_func) \
 	  $(flat_run)/crossing_table.csv $(flat_run)/crossing_table.rst || status=$$?; \
 	if [ -n "$(FLAT_TABLE_DOC)" ] && [ -f $(flat_run)/crossing_table.rst ]; then \
 	  cp $(flat_run)/crossing_table.rst $(FLAT_TABLE_DOC) && echo "flat: wrote $(FLAT_TABLE_DOC)"; fi; \
