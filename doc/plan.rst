@@ -219,8 +219,10 @@ the hit on. The word written by the 24th write holds the 24 coded symbols
 after the SFD (the PHR), and the 48th the next 24. After the 24th and the
 48th write, the entry reads its history word in a c1 cycle, before the next
 write eight rounds later. When several entries wait, the lowest-numbered one
-reads first. Its ``(s, p)`` is written once every eight rounds, so the read
-never meets the write of its own entry.
+is requested, and the request stays on that entry until it is granted. An
+entry that starts waiting while a request is pending therefore reads after
+it, even with a lower number. Its ``(s, p)`` is written once every eight
+rounds, so the read never meets the write of its own entry.
 
 An entry with both chunks joins the output queue, in the order in which the
 second chunks were read. The output sends the record of the oldest queued
