@@ -13,7 +13,8 @@ The number of streams per partition is the package constant
 ``fsync_pkg::STREAMS``, which both levels read, so that neither level takes a
 parameter override. It is 48 in this release, the value in the supported
 range of 48 to 64 that brought the first synthesis nearest the planned
-partition size, so the block serves ``4*STREAMS`` = 192 streams (96 channels
+partition size of about 17,500 cells (22,553 at 48 streams, and more at any
+larger value), so the block serves ``4*STREAMS`` = 192 streams (96 channels
 on each antenna). Partitions 0 and 1 carry antenna A, partitions 2 and 3
 antenna B. Stream ``i`` of partition ``p`` has the global
 number ``p*STREAMS + i``, is channel ``(p%2)*STREAMS + i`` of antenna ``p/2``,
