@@ -139,3 +139,13 @@ estimated parasitics and ideal clocks.
      - 0 antenna markers (bad case 514)
      - 
      - :doc:`antenna_boundary`
+   * - whole make signoff with the lock compared (the signed-off run)
+     - both
+     - sign-off
+     - 1.180 (top), 1.328 (partition)
+     - 0
+     - 0.105 (top), 0.098 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 238,526 (top cells), 725,892 (partition cells)
+     - :doc:`make_signoff_head`

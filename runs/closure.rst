@@ -136,7 +136,8 @@ see, are checked by the project's own run of the kit's stricter deck
 Worst paths
 -----------
 
-The paths below come from the counted run (see the run table).
+The paths below come from the counted run, :doc:`make_signoff_head` at
+commit ``dcdfaf1``.
 
 Each group gives the three worst paths of one check at one corner over both
 modes. A path marked "both" has the same slack in func and shift mode to
