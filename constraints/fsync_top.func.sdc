@@ -35,7 +35,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written without the driver, which write_timing_model would otherwise count into every arc.
+if {![info exists ::env(FSYNC_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
