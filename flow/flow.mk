@@ -15,6 +15,7 @@ platform := $(FLOW_HOME)/platforms/ihp-sg13g2
 part := $(FLOW_BUILD)/fsync_part
 top := $(FLOW_BUILD)/fsync_top
 part_views := $(part)/fsync_part.lef $(part)/fsync_part_slow.lib $(part)/fsync_part_fast.lib $(part)/fsync_part_typ.lib
+top_views := $(top)/fsync_top.lef $(top)/fsync_top_slow.lib $(top)/fsync_top_fast.lib $(top)/fsync_top_typ.lib
 pnr_run ?= $(error no place and route command: tools/tools.mk must include tools/pnr.mk)
 picture = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
@@ -33,7 +34,7 @@ congestion_map = $(PYTHON_EXE) flow/congestion.py --def $(1)/route_global.def --
 flow-part: $(part)/place.def $(part)/place.png $(part)/check.rpt
 flow-top: $(top)/place.def $(top)/place.png $(top)/check.rpt
 layout-part: $(part)/final.gds $(part_views) $(part)/final.png $(part)/congestion.png
-layout-top: $(top)/final.gds $(top)/final.png $(top)/congestion.png
+layout-top: $(top)/final.gds $(top_views) $(top)/final.png $(top)/congestion.png
 
 # Sum a stage's inputs into a file that is rewritten only when their
 # content changes, so that a stage reruns only then
@@ -151,6 +152,15 @@ $(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/fin
 
 $(top)/final.gds: $(top)/final.def $(part)/final.gds $(part)/fsync_part.lef flow/gds.py
 	$(call merge_gds,$<,fsync_top,$(top_srams),--lef $(part)/fsync_part.lef --gds $(part)/final.gds,$@)
+
+# Write the top's abstract and one timing view a session for the SoC, from
+# the routed top and without the port drivers
+$(top)/views.sum: $(top)/final.odb $(top)/final.spef $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/abstract.tcl FORCE
+	$(sum_inputs)
+$(top)/fsync_top.lef $(top)/fsync_top_slow.lib &: $(top)/views.sum
+	FLOW_CORNER=slow FSYNC_TIMING_VIEW=1 $(top_env) $(call pnr_run,flow/fsync_top/abstract.tcl,$(top)/abstract_slow.log)
+$(top)/fsync_top_%.lib: $(top)/views.sum
+	FLOW_CORNER=$* FSYNC_TIMING_VIEW=1 $(top_env) $(call pnr_run,flow/fsync_top/abstract.tcl,$(top)/abstract_$*.log)
 
 $(top)/final.png: $(top)/final.def flow/picture.tcl
 	FLOW_LEVEL=fsync_top FLOW_OUT=$(top) FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_WIRES=1 $(picture)

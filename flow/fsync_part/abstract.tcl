@@ -3,14 +3,13 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/fsync_part/setup.tcl
 
-# Time the routed partition on its extracted wires, with the ports
+# Time the routed partition on its corner's wires, with the ports
 # budgeted against the tree
 set corner $::env(FLOW_CORNER)
 read_physical_views
 read_timing_views $corner
 read_db $out_dir/final.odb
-read_wire_models
-read_spef $out_dir/final.spef
+read_view_parasitics $corner
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
