@@ -7,6 +7,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/antenna.mk
+include scripts/handoff.mk
 
 # Continuous integration
 

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Hand-off folder"""
+
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+
+def fail(text):
+    print(f"handoff: FAIL {text}")
+    sys.exit(1)
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        fail("the checkout's commit can't be read")
+    return head + ("+changes" if changed else "")
+
+
+# A level's sign-off run counts only with a pass on the layout that is here
+def signed_off(level, signoff_dir, flow_dir):
+    report_path = os.path.join(signoff_dir, level, "report.json")
+    if not os.path.isfile(report_path):
+        fail(f"no sign-off report of {level} at {report_path}: run make signoff first")
+    with open(report_path) as file:
+        report = json.load(file)
+    if report.get("verdict") != "PASS":
+        fail(f"sign-off of {level} in {report_path} says {report.get('verdict')}, not PASS")
+    inputs = report.get("inputs") or {}
+    if not any(path.startswith(f"{flow_dir}/{level}/final.") for path in inputs):
+        fail(f"{report_path} names no layout of {level} among its inputs")
+    for path, value in inputs.items():
+        if not os.path.isfile(path):
+            fail(f"{path}, which sign-off of {level} read, is missing")
+        if digest(path) != value:
+            fail(f"{path} changed after sign-off of {level}: run make signoff again")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--slow", required=True, help="sign-off's name of the slow corner")
+    parser.add_argument("--fast", required=True, help="sign-off's name of the fast corner")
+    parser.add_argument("--docs", nargs="*", default=[])
+    args = parser.parse_args()
+
+    here = commit()
+    files = []
+    for level in ("fsync_part", "fsync_top"):
+        report = signed_off(level, args.signoff, args.flow)
+        flow = os.path.join(args.flow, level)
+        signoff = os.path.join(args.signoff, level)
+        layout_run = f"layout flow, {flow}"
+        signoff_run = f"sign-off of {level}, verdict {report['verdict']}, {signoff}"
+        wanted = [
+            (f"{flow}/final.gds", f"{level}.gds", layout_run),
+            (f"{flow}/final.def", f"{level}.def", layout_run),
+            (f"{flow}/final.odb", f"{level}.odb", layout_run),
+            (f"{flow}/final.v", f"{level}.v", layout_run),
+            (f"{flow}/{level}.lef", f"{level}.lef", layout_run),
+        ]
+        for corner in ("slow", "typ", "fast"):
+            wanted.append((f"{flow}/{level}_{corner}.lib", f"{level}_{corner}.lib", layout_run))
+        for corner, name in (("slow", args.slow), ("fast", args.fast)):
+            wanted.append((f"{signoff}/parasitics/{name}.spef", f"{level}_{corner}.spef", signoff_run))
+        for mode in ("func", "shift"):
+            wanted.append((f"constraints/{level}.{mode}.sdc", f"{level}.{mode}.sdc", "committed constraints"))
+        for source, name, run in wanted:
+            files.append((source, os.path.join(level, name), run))
+    for path in args.docs:
+        files.append((path, os.path.join("doc", os.path.basename(path)), "committed document"))
+
+    for source, _, _ in files:
+        if not os.path.isfile(source) or os.path.getsize(source) == 0:
+            fail(f"missing or empty {source}")
+
+    if os.path.isdir(args.out):
+        shutil.rmtree(args.out)
+    rows = []
+    for source, name, run in files:
+        target = os.path.join(args.out, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target)
+        rows.append((name, os.path.getsize(target), digest(target), here, run))
+
+    with open(os.path.join(args.out, "MANIFEST.csv"), "w") as file:
+        file.write("file,bytes,sha256,commit,run\n")
+        for row in rows:
+            file.write(",".join(str(value) for value in row) + "\n")
+    print(f"handoff: wrote {len(rows)} files and MANIFEST.csv into {args.out} at commit {here}")
+
+
+if __name__ == "__main__":
+    main()
