@@ -137,7 +137,7 @@ flat-check-case:
 	  clk_core to clk_d2 in u_part2: worst skew 0.650 ns|clk_d4 in u_part1: skew 0.640 ns.*skew above 0.6 ns|\
 	  clk_core in top: skew 0.420 ns.*insertion above 5.1 ns|skew check failed on 3 figures)
 	$(call flat_expect,$(flat_limits) tclsh $(flat_scripts)/check.tcl skew $(flat_results)/no_d4_fast,\
-	  $(flat_case_dir)/section.log,no latency of clk_d4 in u_part3|no path between clk_core and clk_d4 in u_part3)
+	  $(flat_case_dir)/section.log,no latency of clk_d4 in u_part3|no path between clk_core and clk_d4 in u_part3|no latency of pclk in top)
 	$(call flat_expect,$(flat_limits) tclsh $(flat_scripts)/check.tcl timing $(flat_results)/unparsed_slow,\
 	  $(flat_case_dir)/unparsed.log,unparsed line 2 of $(flat_results)/unparsed_slow/timing.txt)
 	$(call flat_expect,$(flat_limits) tclsh $(flat_scripts)/table.tcl $(flat_results)/skew_slow $(flat_results)/hold_fast \

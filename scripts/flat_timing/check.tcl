@@ -83,6 +83,9 @@ proc check_skew {dir label inputs} {
       }
     }
   }
+  if {![dict exists $seen pclk,top]} {
+    miss "$label: no latency of pclk in top"
+  }
 
   # Judge the launch and capture pairs of each crossing
   set seen {}

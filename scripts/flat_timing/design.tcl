@@ -248,7 +248,8 @@ proc forwarded {clock} {
 }
 
 # Sort every clock that reaches registers by its period against the root
-# clock: clk_core, clk_d2 and clk_d4 of the core family, or outside it
+# clock: clk_core, clk_d2 and clk_d4 of the core family. The APB clock is a
+# domain of its own.
 proc clock_domains {} {
   # Update the timing first, which gives the generated clocks their periods
   worst_slack -max
@@ -269,6 +270,10 @@ proc clock_domains {} {
   set domains {}
   foreach clock [all_clocks] {
     if {[forwarded $clock]} {
+      continue
+    }
+    if {![get_property $clock is_generated] && "pclk" in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+      dict lappend domains pclk [get_name $clock]
       continue
     }
     set ratio [expr {[get_property $clock period] / $root_period}]

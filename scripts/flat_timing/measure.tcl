@@ -118,12 +118,12 @@ if {$clock_tree_built} {
     dict set latency [get_full_name $pin] [list [dict get $domain_of $clock] \
       [expr {($early + $late) / 2.0 - $edge}] [expr {$late - $edge}]]
   }
-  note "clock latency at [dict size $latency] flops of the core family"
+  note "clock latency at [dict size $latency] flops of the core family and pclk"
   if {$multiple > 0} {
-    note "$multiple flops of the core family see more than one clock and are left out"
+    note "$multiple flops of the core family and pclk see more than one clock and are left out"
   }
   if {[dict size $latency] == 0} {
-    fail "no flop of the core family has a clock arrival"
+    fail "no flop of the core family or pclk has a clock arrival"
   }
 }
 
