@@ -14,8 +14,8 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 # Put a diode above every partition input and beside every gate that a
-# partition drives. The partition's abstract has no antenna figures, so the
-# checker can't see the gates and drivers behind its pins. Nets that only
+# partition drives. Sign-off judges antennas at each level alone, so no
+# check sees the gates and drivers behind the partition's pins. Nets that only
 # join a port to a partition pin carry no top wire to speak of, and trunk
 # nets are left as built. The input diodes stand some rows into the band,
 # because in its lowest rows they crowded the wires that leave the pins.
