@@ -1,10 +1,11 @@
 Antennas across the partition edge
 ==================================
 
-The partition's abstract carries no antenna figures, so the sign-off
-command's antenna check and the router's own check see neither the gates
-behind a partition input nor the drivers behind a partition output. The
-flow therefore puts a diode above each partition input and beside each top
+The sign-off command judges antennas at each level alone, and at the top
+it reads the partition as a macro, so none of its checks sees a net that
+runs from a top gate or driver into the partition. The partition's
+abstract gives gate and diffusion areas at its pins, which an earlier
+version of this record overlooked. The flow puts a diode above each partition input and beside each top
 gate that a partition drives (535 in the routed top of this run), ahead of
 global routing. This run checks those nets in the GDS, which the earlier
 records listed as not run.

@@ -50,7 +50,7 @@ Classes of violation
    * - slew and capacitance
      - :doc:`top_route` (port buffers everywhere)
      - The nearest rows for a sample-port buffer lie above the partitions, 4.6 mm of wire away.
-     - The sample ports are wired straight to their partition pins 20 um away, and ``dsc_clk`` is buffered at its port.
+     - The sample ports are wired to their partition pins without a port buffer, and ``dsc_clk`` is buffered at its port. Hold repair later put four or five delay cells on each sample net in the band above the partitions, because at the top the sample budget counts from the clk_d4 edge at the pin (the top has no clk_d4 register of its own). Each sample port therefore carries 3.2 to 3.4 mm of wire and 0.31 to 0.81 pF at the slow corner in the counted run at dcdfaf1, which the integration notes give the SoC.
      - 2.85 ns at ``u_part2/smp_data[4]`` (limit 2.507 ns), 437 fF on the port buffers
      - 0.183 ns (limit 0.595 ns) and 37.28 fF (limit 64 fF) at top sign-off
    * - skew
@@ -91,7 +91,7 @@ Classes of violation
      - 0 nets at either level
    * - antennas across the partition edge
      - :doc:`top_route`, which lists the stricter antenna check of the top as not run
-     - The abstract of the partition carries no antenna figures, so the check at the top cannot see the gates and drivers behind a partition pin.
+     - The sign-off command judges antennas at each level alone and reads the partition at the top as a macro, so no check of its sees the gates and drivers behind a partition pin.
      - A diode stands above each partition input and beside each gate that a partition drives (559 in that run, 535 in the sign-off layouts), and :doc:`antenna_boundary` checks the merged GDS by the kit's stricter deck (``make antenna-strict``).
      - not run; 802.8 by the stricter deck with the partition diodes taken out
      - 0 over 200, worst 199.7 at the top and 198.5 in the partition
