@@ -602,62 +602,15 @@ proc lreverse_pairs {pairs} {
 
 # Parasitics of the timing views
 
-# The platform's wire models give the vias 2 ohms, a tenth of the kit's
-# technology LEF, which suits estimates but not a view that the SoC signs
-# off with. The views are extracted again with the kit's cut resistances.
-proc kit_cut_resistances {} {
-  set file [open $::kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef]
-  set layer ""
-  set cut 0
-  set found {}
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      dict set found $layer $ohms
-      set cut 0
-    }
-  }
-  close $file
-  return $found
-}
-
-# Corner capacitance, nominal at typical and 12% off it at the slow and fast
-# corners, the spread that sign-off's RC corners take on this kit
-array set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
-
+# The views are timed on parasitics that OpenROAD extracts from the routed
+# DEF with the kit's rules and cut resistances (flow/extract.tcl), as
+# sign-off extracts. The layout tool's own extraction, with the platform's
+# 2-ohm vias, left the top's view up to 420 ps optimistic.
 proc read_view_parasitics {corner} {
-  set cuts [kit_cut_resistances]
-  if {[dict size $cuts] < 7} {
-    error "found [dict size $cuts] cut resistances in the technology LEF"
+  set path $::out_dir/view_$corner.spef
+  if {![file exists $path]} {
+    error "no parasitics $path for the $corner view"
   }
-  dict for {layer ohms} $cuts {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set nominal $::out_dir/view_nominal_$corner.spef
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $nominal
-
-  # Scale the capacitance unit of a copy
-  set scaled $::out_dir/view_$corner.spef
-  set in [open $nominal]
-  set out [open $scaled w]
-  set changed 0
-  while {[gets $in line] >= 0} {
-    if {!$changed && [regexp {^\*C_UNIT 1 PF$} $line]} {
-      set line "*C_UNIT $::corner_capacitance($corner) PF"
-      set changed 1
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  if {!$changed} {
-    error "no capacitance unit of 1 PF in $nominal"
-  }
-  file delete $nominal
-  read_spef $scaled
-  note "read $scaled, cut resistances [join $cuts { }], capacitance x$::corner_capacitance($corner)"
+  read_spef $path
+  note "read $path"
 }

@@ -94,9 +94,19 @@ $(part)/final.png: $(part)/final.def flow/picture.tcl
 $(part)/congestion.png: $(part)/route_global.def $(part)/route.guide $(part)/route.adjustments flow/congestion.py
 	$(call congestion_map,$(part),$(foreach sram,$(part_srams),$(kit)/sg13g2_sram/lef/$(sram).lef),$@)
 
+# Parasitics of the views at each corner, from the routed DEF:
+# $(call view_extract,DIR,LEF FILES)
+view_extract = EXTRACT_DEF=$(1)/final.def EXTRACT_OUT=$(1)/view_slow.spef EXTRACT_RULES=$(platform)/rcx_patterns.rules \
+  EXTRACT_LEFS="$(kit)/sg13g2_stdcell/lef/sg13g2_tech.lef $(kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(2)" \
+  openroad -no_init -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(1)/extract.log 2>&1 || { tail -5 $(1)/extract.log; exit 1; }
+view_spefs = $(1)/view_slow.spef $(1)/view_typ.spef $(1)/view_fast.spef
+
+$(call view_spefs,$(part)) &: $(part)/final.def flow/extract.tcl
+	$(call view_extract,$(part),$(foreach sram,$(part_srams),$(kit)/sg13g2_sram/lef/$(sram).lef))
+
 # Write the abstract and one timing view a session from the routed
 # partition, without the port drivers
-$(part)/views.sum: $(part)/final.odb $(part)/final.spef $(PART_SDC) $(FLOW_LIBRARY) flow/fsync_part/abstract.tcl FORCE
+$(part)/views.sum: $(part)/final.odb $(call view_spefs,$(part)) $(PART_SDC) $(FLOW_LIBRARY) flow/fsync_part/abstract.tcl FORCE
 	$(sum_inputs)
 $(part)/fsync_part.lef $(part)/fsync_part_slow.lib &: $(part)/views.sum
 	FLOW_CORNER=slow FSYNC_TIMING_VIEW=1 $(part_env) $(call pnr_run,flow/fsync_part/abstract.tcl,$(part)/abstract_slow.log)
@@ -155,7 +165,10 @@ $(top)/final.gds: $(top)/final.def $(part)/final.gds $(part)/fsync_part.lef flow
 
 # Write the top's abstract and one timing view a session for the SoC, from
 # the routed top and without the port drivers
-$(top)/views.sum: $(top)/final.odb $(top)/final.spef $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/abstract.tcl FORCE
+$(call view_spefs,$(top)) &: $(top)/final.def $(part)/fsync_part.lef flow/extract.tcl
+	$(call view_extract,$(top),$(foreach sram,$(top_srams),$(kit)/sg13g2_sram/lef/$(sram).lef) $(part)/fsync_part.lef)
+
+$(top)/views.sum: $(top)/final.odb $(call view_spefs,$(top)) $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/abstract.tcl FORCE
 	$(sum_inputs)
 $(top)/fsync_top.lef $(top)/fsync_top_slow.lib &: $(top)/views.sum
 	FLOW_CORNER=slow FSYNC_TIMING_VIEW=1 $(top_env) $(call pnr_run,flow/fsync_top/abstract.tcl,$(top)/abstract_slow.log)
