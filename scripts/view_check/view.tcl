@@ -149,6 +149,11 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks d
 set_multicycle_path -setup -end 2 -from [get_clocks dsc_clk] -to [get_clocks clk_core]
 set_multicycle_path -hold -end 1 -from [get_clocks dsc_clk] -to [get_clocks clk_core]
 
+# scan_en also reaches the register file, whose crossings from the core
+# family the block's constraints bound by one pclk period
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
 set ::group_paths ""
 write_rows $out_dir/groups.txt [group_slacks]
 set file [open $out_dir/paths.rpt w]
