@@ -21,7 +21,7 @@ view_inputs = VIEW_CORNER=$(1) VIEW_LEF=$(top)/fsync_top.lef VIEW_NETLIST=$(top)
   VIEW_LATENCY=$(view_run)/$(1)/flat/latency.txt
 view_reader := openroad -no_init -threads $(FLAT_THREADS) -exit
 
-view-check: $(foreach corner,$(view_corners),$(view_run)/$(corner)/view/groups.txt)
+view-check: $(foreach corner,$(view_corners),$(view_run)/$(corner)/flat/groups.txt $(view_run)/$(corner)/view/groups.txt)
 	$(PYTHON_EXE) $(view_scripts)/compare.py --limit $(VIEW_LIMIT) --csv $(view_run)/comparison.csv \
 	  $(foreach corner,$(view_corners),--corner $(corner) $(view_run)/$(corner)/flat/groups.txt $(view_run)/$(corner)/view/groups.txt)
 
