@@ -404,9 +404,10 @@ pclk      port ``pclk``             20.0 ns   register file, asynchronous
 ========= ========================= ========= ==============================
 
 The divided clocks are gated copies of the root. One clock-gating cell type
-passes ``clk_core`` (always enabled), ``clk_d2``, ``clk_d4`` and ``dsc_clk``,
-with enables from a 2-bit phase counter, so all leave the divider with equal
-delay and rise together on every fourth root edge (a common rising edge).
+(``sg13g2_slgcp_1``, behind the clock gate wrapper) passes ``clk_core``
+(always enabled), ``clk_d2``, ``clk_d4`` and ``dsc_clk``, with enables from a
+2-bit phase counter, so all leave the divider with equal delay and rise
+together on every fourth root edge (a common rising edge).
 Each divided clock passes whole high phases of the root, so clk_d2 and
 ``dsc_clk`` are high for 25% of their period and clk_d4 for 12.5%.
 Every path among clk_core, clk_d2 and clk_d4 is timed as synchronous.
@@ -819,6 +820,13 @@ no trunk. The SRAMs stand off centre because of the keep-out.
 ``dsc_clk`` runs from its gate to the north port on a route of its own, with
 a buffer at the port.
 
+The divider and the synchronizers beside the root take the root itself, and
+would see the edge about 0.4 ns before the core registers of the partitions.
+Their clock pins are therefore moved onto branches of their own, delayed
+towards the mean latency of the core family. The register file's branch is
+delayed too, so that in shift, when its clock mux passes the root, its
+registers see the edge with the core family.
+
 Inside a partition the three trees start from the north-edge pins. The
 earlier trees get buffers at their pins until their mean latency reaches
 that of the latest, which gives the three trees equal insertion delay. The
@@ -856,10 +864,47 @@ The three trees share the path from the root pin to the gate inputs. From
 the gates on, the launch and capture clocks of a crossing path run on
 different trees, for 3.3 ns in the budget and at most 3.56 ns on the routed
 layout. The 5% derate, early on one and late on the other, therefore costs
-up to 0.36 ns of slack on such a path in addition to the skew. Both skews
-must be measured for each partition instance on flat timing of the routed
-top, and the crossing table reports them. That flat timing has not been run
-yet, and the figures above are those of each level on its own.
+up to 0.36 ns of slack on such a path in addition to the skew. The
+partition's functional constraints give the six crossings between its
+clocks a hold uncertainty of 0.40 ns in place of 0.05 ns, so that the
+partition keeps this margin when it is timed alone. The figures above are
+those of each level on its own.
+
+Insertion and skew across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither level sees a whole clock path when it is timed alone, so insertion
+delay and both skews are judged on flat timing of the routed top, in which
+each of ``u_part0`` to ``u_part3`` carries the partition's own parasitics.
+``make signoff`` runs it in functional mode at the slow and the fast corner,
+with sign-off's extraction at both levels. A flop belongs to the clk_core,
+clk_d2 or clk_d4 domain by the period of its clock against the root (1, 2 or
+4 times), so the divider's registers on the root count as clk_core. The
+register file's flops on ``pclk`` form a domain of their own. The
+flops are grouped by the partition instance that holds them, by the top,
+and over the whole die.
+
+==================== ======================================================= =======
+figure               definition                                              limit
+==================== ======================================================= =======
+latency              midway between the early and the late arrival of the
+                     rising edge at the flop's clock pin, from the root pin,
+                     dividers included
+insertion delay      the latest late arrival in the group, 5% derate         5.1 ns
+                     included
+skew within a domain the largest minus the smallest latency in the group     0.6 ns
+crossing skew        capture flop latency minus launch flop latency, the     0.6 ns
+                     largest in size over every pair joined by a path
+                     between clk_core and a divided clock, counted in the
+                     instance of the capture flop
+==================== ======================================================= =======
+
+Latency is taken midway so that the derates count once, in the slack. The
+"Crossing table", section Crossings, gives the worst setup and hold slack of
+every crossing beside its skew, for each instance at both corners, and the
+note "Clock structure", section Measured figures, gives insertion and skew
+for each group. The shift mode is timed for slack alone and has no skew
+figure.
 
 Power grid
 ----------
@@ -899,8 +944,9 @@ The static drop is limited to 3% of each rail at the slow corner (1.08 V,
 125 C). A cell in a partition sees the top's drop from the strap ends to the
 partition's TopMetal1 pins plus the partition's own drop from those pins to
 the cell. The two drops add, so the limit is shared between the levels, and
-each level is signed off against its own share. No run record reports a
-static IR drop at either level yet.
+each level is signed off against its own share. The release run gives the
+drop that each level reaches, and the integration notes give the block's
+total.
 
 ========== ======= ==========
 level      share   at 1.08 V
