@@ -4,12 +4,28 @@ HANDOFF_DIR := build/handoff
 HANDOFF_SIGNOFF_DIR ?= $(FLAT_SIGNOFF_DIR)
 HANDOFF_DOCS := doc/interface.rst doc/integration.rst doc/clocking.rst doc/crossing_table.rst
 
-.PHONY: handoff view-check view-check-case
+.PHONY: handoff handoff-case view-check view-check-case
 
 # The layout targets rerun nothing while their inputs are unchanged
 handoff: layout-part layout-top
 	$(PYTHON_EXE) scripts/handoff/gather.py --out $(HANDOFF_DIR) --flow $(FLOW_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) \
 	  --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --docs $(HANDOFF_DOCS)
+
+# The gathering must stop on a sign-off report whose layout has changed
+# since, and on one that did not pass
+handoff_case_dir := build/handoff_cases
+handoff-case: layout-part layout-top
+	rm -rf $(handoff_case_dir)
+	@mkdir -p $(handoff_case_dir)/changed/fsync_part $(handoff_case_dir)/changed/fsync_top \
+	  $(handoff_case_dir)/failed/fsync_part $(handoff_case_dir)/failed/fsync_top
+	$(PYTHON_EXE) scripts/handoff/case.py $(HANDOFF_SIGNOFF_DIR) $(handoff_case_dir)
+	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
+	  --signoff $(handoff_case_dir)/changed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
+	  $(handoff_case_dir)/changed.log,final.def changed after sign-off of fsync_part)
+	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
+	  --signoff $(handoff_case_dir)/failed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
+	  $(handoff_case_dir)/failed.log,sign-off of fsync_part in .* says FAIL)
+	@echo "handoff: the gathering stopped on both bad inputs"
 
 # Read-back of the top's views: flat timing of the routed top against the
 # views around a wrapper, both with the interface budgets at the pins
