@@ -2,6 +2,7 @@
 """Hand-off folder"""
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -103,10 +104,10 @@ def main():
         shutil.copyfile(source, target)
         rows.append((name, os.path.getsize(target), digest(target), here, run))
 
-    with open(os.path.join(args.out, "MANIFEST.csv"), "w") as file:
-        file.write("file,bytes,sha256,commit,run\n")
-        for row in rows:
-            file.write(",".join(str(value) for value in row) + "\n")
+    with open(os.path.join(args.out, "MANIFEST.csv"), "w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(["file", "bytes", "sha256", "commit", "run"])
+        writer.writerows(rows)
     print(f"handoff: wrote {len(rows)} files and MANIFEST.csv into {args.out} at commit {here}")
 
 
