@@ -139,7 +139,7 @@ estimated parasitics and ideal clocks.
      - 0 antenna markers (bad case 514)
      - 
      - :doc:`antenna_boundary`
-   * - whole make signoff with the lock compared (the signed-off run)
+   * - whole make signoff with the lock compared, at dcdfaf1
      - both
      - sign-off
      - 1.180 (top), 1.328 (partition)
@@ -149,3 +149,23 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 238,526 (top cells), 725,892 (partition cells)
      - :doc:`make_signoff_head`
+   * - release sign-off, views on OpenROAD's extraction and the top relaid (release 1.0)
+     - both
+     - sign-off
+     - 1.082 (top), 1.328 (partition)
+     - 0
+     - 0.112 (top), 0.098 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 236,561 (top cells), 725,892 (partition cells)
+     - :doc:`release_signoff`
+   * - read-back of the top's views against flat timing
+     - ``fsync_top``
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`view_readback`

@@ -7,9 +7,8 @@ that the sign-off command compared them. It rebuilt both levels from the
 sources, ran the sign-off command at both levels and every own check, and
 passed every step in 1 hour 22 minutes (22:29 to 23:51). The floorplan
 check and the scan shift each print one result for the partition and then
-one for the top. This is the run
-that signs off the design. Commits after ``dcdfaf1`` change only documents
-and run records.
+one for the top. It signed off the design until the release run at
+``7442fee`` (:doc:`release_signoff`), which rebuilt the views and the top.
 
 .. code-block:: text
 
