@@ -7,8 +7,9 @@ that the sign-off command compared them. It rebuilt both levels from the
 RTL, ran the sign-off command at both levels and every own check, and
 passed every step in 1 hour 21 minutes (02:25 to 03:46). Commit ``7442fee``
 is release 1.0, and this is the run that signs it off. Commits after it
-change only documents, run records and the hand-off scripts, which build no
-layout.
+change documents and run records, the hand-off's gathering and its bad
+case, and the CI's check for OpenROAD on the machine, none of which the
+layout or the sign-off steps read.
 
 Since the counted run at ``dcdfaf1`` (:doc:`make_signoff_head`), the views
 of both levels are timed on OpenROAD's extraction of the routed DEF, one
