@@ -63,32 +63,33 @@ Measured figures
 ----------------
 
 The table sets the budgets beside flat timing of the routed top over the
-four partitions in functional mode, from run S, the counted sign-off run at
-commit dcdfaf1. The figures are defined in the specification, section
-Insertion and skew across the hierarchy. Insertion is that of the latest
-flop of any clock in the group, and crossing skew is the larger in size of
-the two directions. All figures are in ns.
+four partitions in functional mode, from the release run at commit 7442fee
+(R in the last column). The figures are defined in the specification,
+section Insertion and skew across the hierarchy. Insertion is that of the
+latest flop of any clock in the group, and crossing skew is the larger in
+size of the two directions. All figures are in ns.
 
-=========== ====== ============== ======== ====== ====== ============ ======== ======== ===
-group       corner insertion      skew     skew   skew   skew pclk    crossing crossing run
-                                  clk_core clk_d2 clk_d4              clk_d2   clk_d4
-=========== ====== ============== ======== ====== ====== ============ ======== ======== ===
-budget             4.5, limit 5.1 0.6      0.6    0.6    0.6          0.6      0.6
-u_part0     slow   3.862          0.221    0.012  0.119  none         0.072    0.072    S
-u_part0     fast   1.707          0.131    0.017  0.046  none         0.042    0.044    S
-u_part1     slow   3.868          0.221    0.012  0.119  none         0.070    0.074    S
-u_part1     fast   1.710          0.131    0.017  0.046  none         0.044    0.045    S
-u_part2     slow   3.883          0.221    0.012  0.119  none         0.087    0.076    S
-u_part2     fast   1.729          0.131    0.017  0.046  none         0.046    0.031    S
-u_part3     slow   3.885          0.221    0.012  0.119  none         0.074    0.074    S
-u_part3     fast   1.729          0.131    0.017  0.046  none         0.038    0.033    S
-top         slow   3.822          0.280    0.131  none   not measured 0.244    none     S
-top         fast   1.659          0.122    0.061  none   not measured 0.156    none     S
-whole die   slow   3.885          0.294    0.158  0.141  not measured 0.244    0.076    S
-whole die   fast   1.729          0.220    0.099  0.056  not measured 0.156    0.045    S
-=========== ====== ============== ======== ====== ====== ============ ======== ======== ===
+=========== ====== ============== ======== ====== ====== ============= ======== ======== ===
+group       corner insertion      skew     skew   skew   skew pclk     crossing crossing run
+                                  clk_core clk_d2 clk_d4 (insertion)   clk_d2   clk_d4
+=========== ====== ============== ======== ====== ====== ============= ======== ======== ===
+budget             4.5, limit 5.1 0.6      0.6    0.6    0.6           0.6      0.6
+u_part0     slow   3.953          0.221    0.012  0.119  none          0.111    0.118    R
+u_part0     fast   1.736          0.131    0.017  0.046  none          0.066    0.064    R
+u_part1     slow   3.960          0.221    0.012  0.119  none          0.100    0.113    R
+u_part1     fast   1.740          0.131    0.017  0.046  none          0.056    0.059    R
+u_part2     slow   3.931          0.221    0.012  0.119  none          0.052    0.083    R
+u_part2     fast   1.730          0.131    0.017  0.046  none          0.054    0.040    R
+u_part3     slow   3.927          0.221    0.012  0.119  none          0.052    0.078    R
+u_part3     fast   1.731          0.131    0.017  0.046  none          0.053    0.036    R
+top         slow   3.939          0.230    0.113  none   0.059 (2.059) 0.251    none     R
+top         fast   1.687          0.099    0.073  none   0.025 (0.886) 0.135    none     R
+whole die   slow   3.960          0.258    0.113  0.150  0.059 (2.059) 0.251    0.118    R
+whole die   fast   1.740          0.186    0.093  0.068  0.025 (0.886) 0.135    0.064    R
+=========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 
 The partitions have no pclk registers and the top has no clk_d4 registers,
-so those entries read none. The skew of pclk at the register file was not
-measured. The skew and crossing checks of run S passed, and the Crossing
-table, section Crossings, gives the slack of every crossing.
+so those entries read none. The insertion of pclk, in parentheses, counts
+from its own pin. The skew and crossing checks of the release run passed,
+and the Crossing table, section Crossings, gives the slack of every
+crossing.

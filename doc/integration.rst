@@ -3,152 +3,277 @@ Integration notes
 
 Ratlam-FSYNC is a hard block of 3,950.40 x 2,633.82 um (10.40 mm2) that you
 place beside the channelizer. Four copies of the partition stand in a row
-along its south edge, and the top band above them holds the clock generator,
-the PHR decoder, the frame bookkeeping and the register file. The block
-takes the four sample streams on its south edge, hands out descriptors and
-serves APB on its north edge, and takes clock, sync, reset and test on its
-west edge.
+along its south edge, ``u_part0`` in the west, below a band that holds the
+clock generator, the decoder, the register file and the three top SRAMs.
+The layout figures below come from the release run at commit ``7442fee``
+(run record "Release sign-off run").
 
-Ports and edges
----------------
-
-========= ============================ ================================================== ===========
-edge      interface                    ports                                              clock
-========= ============================ ================================================== ===========
-west      root clock and sync          ``clk_core``, ``div_sync``                         clk_core
-west      reset and test               ``rst_n``, ``test_mode``, ``scan_en``,
-                                       ``scan_in[7:0]``, ``scan_out[7:0]``
-south     samples, one group below     ``smpN_data[7:0]``, ``smpN_valid``,                clk_d4
-          each partition               ``smpN_first`` (N = 0 to 3, 0 in the west)
-north     descriptors                  ``dsc_clk``, ``dsc_data[63:0]``, ``dsc_valid``,    dsc_clk
-                                       ``dsc_ready``
-north     APB3                         ``pclk``, ``presetn``, ``apb_*``                   pclk
-========= ============================ ================================================== ===========
-
-The descriptor and APB pins stand on the north edge west of the top SRAMs,
-from x = 40.16 to 1,266.88 um. Each sample port stands directly below its
-partition's pin, 20.16 um from it. These positions and the block's size are
-those of the floorplan of commit 19ba2aa. The widths, directions, input and
-output delays, drive and load of every port are in the interface
-description. The delays there are the budgets that your side of each
-interface must meet.
-
-Clock and div_sync
-------------------
-
-Drive ``clk_core`` from the SoC clock root. The divided clocks are made
-inside the block, as the clock structure note describes. Send ``div_sync``
-from the clock controller, synchronous to clk_core, with the same pulse that
-aligns the channelizer's divide-by-4. Each root cycle in which ``div_sync``
-is sampled high marks the next root edge as a common rising edge, so keep
-the pulse one root cycle wide. You can repeat it while the block runs if it
-keeps the same phase.
-
-After ``rst_n`` rises the core family stays in reset until it has seen a
-``div_sync`` pulse. A later pulse out of phase is ignored and sets
-``STATUS.SYNC_ERROR``, which only ``rst_n`` clears.
-
-The channelizer launches each sample transfer after a rising edge of its own
-divided clock, so the sample ports are timed against clk_d4. The ports have
-no ready. The channelizer must send all ``STREAMS`` samples of every round,
-with ``smpN_first`` on stream 0, or the history of a missing stream keeps old
-symbols.
-
-Descriptor port
----------------
-
-``dsc_clk`` is clk_d2 forwarded through the same clock-gating cell type as
-the internal divided clocks. It is a generated clock on its port, and
-``dsc_data``, ``dsc_valid`` and ``dsc_ready`` are timed against that pin.
-Capture ``dsc_data`` and ``dsc_valid``, and launch ``dsc_ready``, on the
-rising edge of ``dsc_clk``. Note that ``dsc_clk`` is high for one root high
-phase (4.34 ns with a 50% root) in each 17.36 ns period.
-
-``dsc_clk`` stops while the core family is in reset and restarts with full
-periods. ``dsc_valid`` stays low until the first descriptor after reset.
-
-Resets and start-up
--------------------
-
-``rst_n`` resets the core family and ``presetn`` resets the register file.
-You can assert either one alone. What each reset alone does to every unit
-and port is listed in the Resets section of the specification. The APB port
-answers while the core family is in reset, and the status bits
-``CORE_RESET`` and ``CONFIG_VALID`` show when the core has left reset and
-has received its configuration.
-
-After each ``rst_n`` release the block reports no hit for 192 rounds
-(480 us) after the first ``smp_first``, because the history must first fill.
-A frame whose SFD ends in that time gives no descriptor.
-
-``TS_PRESET`` is loaded into every timestamp when the core family leaves
-reset, and it crosses into the core as a static value. Write it while
-``rst_n`` is low, or before the ``rst_n`` pulse that is to load it. A write
-while the core runs takes effect only at the next reset.
-
-Scan
+Pins
 ----
 
-The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``
-on the west edge. Top chain ``i`` runs through chain ``i`` of ``u_part0``,
-``u_part1``, ``u_part2`` and ``u_part3`` and then through the top's own
-segment. Each partition chain ends on a lockup latch at the partition's
-exit. A chain holds 951 or 952 flops in each partition and 260 or 261 at the
-top, 4,064 to 4,069 in all in the placement of commit c813a2b, and a load
-takes 163 us at 25 MHz.
-The stitched netlist in the hand-off gives the length of each chain.
+The table gives the pin centres in the routed top of the release run, x from
+the west edge and y from the south edge. Every pin is 0.20 x 0.72 um, at a
+pitch of 2.88 um within a group (2.94 um on the west edge). Sample groups
+run ``first``, ``valid`` and ``data[0]`` to ``data[7]`` from west to east.
+The other groups are not in bit order, and the APB and descriptor pins are
+interleaved.
 
-To shift, hold ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
-``presetn`` high, and drive ``clk_core`` at 25 MHz (40 ns). ``test_mode``
-bypasses the divider and every reset synchronizer and clocks the register
-file from ``clk_core``. The block is constrained in two modes, func and
-shift. Capture cycles with ``test_mode`` high are not a timed mode.
+===== ====== ============================================= ======================
+edge  layer  ports                                         centres (um)
+===== ====== ============================================= ======================
+west  Metal3 ``scan_in[7:0]``                              y 2,265.27 to 2,285.85
+west  Metal3 ``test_mode``, ``rst_n``                      y 2,347.59, 2,359.35
+west  Metal3 ``div_sync``, ``clk_core``                    y 2,371.11, 2,376.99
+west  Metal3 ``scan_en``, ``scan_out[7:0]``                y 2,400.51 to 2,441.67
+south Metal4 ``smp0_first``, ``smp0_valid``, ``smp0_data`` x 488.40 to 514.32
+south Metal4 the same for ``smp1``                         x 1,470.96 to 1,496.88
+south Metal4 the same for ``smp2``                         x 2,453.52 to 2,479.44
+south Metal4 the same for ``smp3``                         x 3,436.08 to 3,462.00
+north Metal4 ``apb_pwdata[31:28]``, not read               x 42.00 to 50.64
+north Metal4 ``presetn``, ``pclk``                         x 848.40, 851.28
+north Metal4 ``dsc_valid``, ``dsc_ready``, ``dsc_data``    x 854.16 to 1,266.00
+north Metal4 ``dsc_clk``                                   x 1,015.44
+north Metal4 every other ``apb_*``                         x 1,018.32 to 1,240.08
+===== ====== ============================================= ======================
+
+The interface description gives the clock and budget of every port. Except
+at the descriptor port, a budget counts from the clock edge at the block's
+own registers (the mean arrival of that clock's tree), not from the pin.
+Sign-off drove every input with ``sg13g2_buf_4`` and loaded every output
+with 10 fF.
+
+Each sample pin stands directly below its partition's pin, but hold repair
+put four or five delay cells and a buffer on every sample input in the band
+above the partitions. A sample port therefore carries 3.2 to 3.4 mm of wire
+and 0.36 to 0.74 pF at the slow corner (release run). Of the other ports,
+``test_mode`` carries 0.23 pF, ``scan_en`` 57 fF and ``rst_n`` 24 fF, and
+every other port less than 12 fF. Check your drivers against these loads.
+
+Keep-out and layers
+-------------------
+
+The flow sets no keep-out ring around the block. Inside it, an area of
+250 x 250 um at the north-east corner (x from 3,700.40 um, y from
+2,383.82 um) is kept free on every layer for the SoC's process monitor, and
+the routed top of the release run has no cell or wire there.
+
+The partitions use Metal1 to TopMetal1. The top routes signals on Metal2 to
+TopMetal1 and lays power straps on TopMetal2, the top metal of the kit, over
+the whole die but the keep-out, so your wires can cross the block only
+through the keep-out.
 
 Power
 -----
 
-The top grid ends in horizontal TopMetal2 straps, 8 um wide at a 60 um
-pitch, that run over the whole die except the keep-out. Connect the SoC
-supply and ground to both ends of every strap, at the west and east edges. The straps in the rows of the keep-out
-stop at its west edge and are fed from the west end alone. The supply nets
-are named in the LEF view.
+The top grid ends in horizontal TopMetal2 straps, 8 um wide, that alternate
+between ``VDD`` and ``VSS`` every 30 um. Connect your supply and ground to
+both ends of every strap at the west and east edges. The four straps of each
+net in the rows of the keep-out are fed from the west end alone. Sign-off
+took these 84 ``VDD`` and 82 ``VSS`` strap ends as ideal sources, so the
+drop in your grid up to them is not counted below.
 
-The static IR drop is held to 3% of each rail at the slow corner (1.08 V,
-125 C). The top grid takes 1.0%, from the strap ends to the partition pins
-and the top cells, and each partition takes 2.0%, because the two drops add.
-Sign-off takes the strap ends as ideal sources, so the drop in your grid up
-to them is outside this budget.
+The static drop is held to 3% of each rail at the slow corner (1.08 V,
+125 C), shared as 1.0% for the top and 2.0% for each partition because the
+two drops add. In the release run the block drew 59.08 mW on the
+testbench's workload at that corner and used about 4% of the limit.
 
-Keep-out
+=========== ====== ================== ==================
+level       limit  VDD                VSS
+=========== ====== ================== ==================
+top         1.0%   0.096% (1.04 mV)   0.101% (1.09 mV)
+partition   2.0%   0.019% (0.21 mV)   0.017% (0.19 mV)
+block       3.0%   0.115%             0.118%
+=========== ====== ================== ==================
+
+Clock and div_sync
+------------------
+
+Drive ``clk_core`` from the SoC clock root. The block divides it, as the
+note "Clock structure" describes.
+
+The interface budgets count from the mean arrival of each clock at the
+block's registers, which the SoC sees as a latency after the clock pin. The
+table gives that latency from flat timing of the routed top over the four
+partitions (release run, mean of early and late arrival over every register
+of the clock at both levels). At the pin, an input budget grows by the
+latency and an output budget shrinks by it. The ``div_sync`` budget of
+3.5 ns, for example, is 7.10 ns after the ``clk_core`` edge at the pin at the
+slow corner.
+
+=================== ============================= ========= =========
+clock               registers                     slow (ns) fast (ns)
+=================== ============================= ========= =========
+``clk_core``        root registers, ``div_sync``  3.599     1.527
+``clk_core``, gated scan ports                    3.600     1.569
+``clk_d4``          sample capture                3.651     1.600
+``pclk``            register file                 1.901     0.820
+``dsc_clk``         at its pin, early to late     4.21-4.69 1.70-1.91
+=================== ============================= ========= =========
+
+Send ``div_sync`` from the clock controller, synchronous to clk_core, with
+the same pulse that aligns the channelizer's divide-by-4, within its input
+budget of 3.5 ns. A pulse sampled at one root edge marks the next root edge
+as the common rising edge of all divided clocks, so keep it one root cycle
+wide. You can repeat it in the same phase while the block runs. A pulse out
+of phase is ignored and sets ``STATUS.SYNC_ERROR`` until the next ``rst_n``.
+
+The channelizer launches each sample after a rising edge of its own
+divide-by-4, so the sample ports are timed against clk_d4 and rely on that
+common edge. They have no ready, and the channelizer must send all
+``STREAMS`` samples of every round, with ``smpN_first`` on stream 0.
+
+Descriptor port
+---------------
+
+``dsc_clk`` is clk_d2 forwarded through a clock gate of the divider's type,
+with a buffer next to its pin. It is high for one root high phase (4.34 ns
+with a 50% root) in each 17.36 ns period. Capture ``dsc_data`` and
+``dsc_valid``, and launch ``dsc_ready``, on its rising edge. The outputs
+settle at the pin at least 7.8 ns before the next rising edge of
+``dsc_clk`` at the pin and may change as soon as that edge has passed. Your
+registers must meet setup within those 7.8 ns, wire and clock insertion
+from the pin included, and hold on their own side. ``dsc_ready`` must reach
+its pin within 7.8 ns of the rising edge there.
+
+``dsc_clk`` stops while the core family is in reset and restarts with full
+periods, and ``dsc_valid`` stays low until the first descriptor.
+
+APB
+---
+
+The register file is an APB3 slave with zero wait states on ``pclk`` at
+50 MHz, asynchronous to clk_core, with a budget of 10 ns on every input and
+output. Its outputs come straight from flops. ``apb_pready`` is low while
+``presetn`` is low, and the port answers while the core family is in reset.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the core family and ``presetn`` the register file. Both
+are synchronized inside and can be asserted alone, as the Resets section of
+the specification describes. Keep ``clk_core`` running while ``rst_n`` is
+low, because the divider stops its clocks only on root edges. Start the
+block in this order:
+
+#. Assert both resets with ``clk_core`` and ``pclk`` running.
+#. Release ``presetn`` and write the configuration, ``TS_PRESET`` included,
+   while ``rst_n`` is low.
+#. Release ``rst_n`` and send ``div_sync``. Pulses before the fifth root
+   edge after the release are ignored.
+#. The core family leaves reset in every partition at once, 9 root edges
+   after the edge that samples the pulse. From 4 root edges later it takes
+   samples, starting at the next ``smpN_first``. ``dsc_clk`` restarts at
+   least one clk_d2 period after the release.
+#. ``STATUS.CORE_RESET`` falls, and ``STATUS.CONFIG_VALID`` rises when the
+   first configuration copy is complete.
+
+The block then reports no hit for 192 rounds (480 us) after the first
+``smpN_first``, while the history fills.
+
+Scan
+----
+
+Scan chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
+``u_part0`` to ``u_part3``, each ending on a lockup latch, and then through
+the top's segment to ``scan_out[i]``. In the release run a chain holds 951
+or 952 flops in each partition and 260 or 261 at the top, 4,064 to 4,069 in
+all, none inverted, and the project's scan shift passed on all eight.
+
+To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` high
+and drive ``clk_core`` at 25 MHz (40 ns), so a load takes 163 us. Shift
+mode times every data port with 10 ns input and output delays from the root
+edge. ``test_mode`` bypasses the divider and every reset synchronizer and
+clocks the register file from ``clk_core``. Hold ``test_mode`` and
+``scan_en`` low in functional operation. Capture is not a timed mode.
+
+Antennas
 --------
 
-An area of 250 x 250 um at the north-east corner of the die (x from
-3,700.40 um and y from 2,383.82 um) is kept free on all layers, TopMetal2
-included, for the SoC's process monitor. The block has no cell, wire, via
-or pin in it. The LEF view leaves the area free of obstruction, so that your
-router can reach the monitor from the north and the east.
+The flow puts a diode above every partition input and beside every top gate
+that a partition drives, 535 in the release run. The project's run of the
+kit's stricter antenna deck on the merged GDS found no ratio over 200 across
+the partition edge in the release run (worst 199.5). The run record
+"Antennas across the partition edge" describes that check.
+
+The block puts no diode at its own pins, and the router added one on 4 of
+the 40 sample inputs for the block's own wire. Every input pin leads to a
+gate inside the block, so protect your wires to the inputs on your side.
+
+Fill
+----
+
+The rows hold filler cells and no decoupling cells. No metal or active fill
+is drawn at either level, so fill and density are left to you. Sign-off
+extracted the block without fill, so time it again with your fill in place.
 
 Hand-off views
 --------------
 
-The hand-off will hold these views of the routed databases. The Makefile has
-no target yet that gathers them: ``make layout-part layout-top`` builds the
-GDS of both levels, the partition's LEF and Liberty views, the routed
-netlists and the SPEF in ``build/flow``, and the top's own LEF and Liberty
-views are not written yet.
+``make handoff`` gathers the views into ``build/handoff/`` once sign-off
+has passed on the layouts they come from. For each level it holds the GDS
+(the top merged with the partitions), DEF and database, the routed netlist
+with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
+corners, sign-off's SPEF at the slow and fast corners and the SDC of both
+modes. ``MANIFEST.csv`` lists every file with its size, SHA-256, commit and
+the run it came from.
 
-========== =========================================================
-view       content
-========== =========================================================
-GDS        the top with the four partitions merged
-LEF        abstract of the top, with pins and the open keep-out
-Liberty    timing model of the top at the slow and fast corners
-netlist    Verilog of the routed top and partition, scan stitched
-SPEF       parasitics of the top and of each partition, both corners
-SDC        constraints of the func and shift modes
-========== =========================================================
+Use ``fsync_top_slow.lib`` for setup, ``fsync_top_fast.lib`` for hold and
+``fsync_top_typ.lib`` for typical timing and power, with ``fsync_top.lef``.
+Each view was written in a session of its own corner, on OpenROAD's
+extraction with the corner's capacitance. Read it with propagated clocks.
+With ideal clocks the timer takes the view's internal clock latency off the
+capture edge once more, although the arcs already hold it, so that at the
+slow corner input setup reads about 3.4 ns worse and input hold, falsely,
+3.4 ns better. Apply the same 5% early and late
+derates as the block's own constraints.
 
-The hand-off also contains the routed databases of both levels, the crossing
-table of every partition instance and the clock structure note. Measured
-results, and whether the design is signed off, are given in the README and
-in ``runs/``.
+Every arc of the view is related to ``clk_core``, so the divided clocks
+behind it need these exceptions in the SoC's constraints:
+
+=============================== ================================ ===========================
+paths                           setup                            hold
+=============================== ================================ ===========================
+divide-by-4 to ``clk_core``     ``-end 4``                       ``-end 3``
+(samples)
+``clk_core`` to ``dsc_clk``     ``-start 2``                     ``-start 1``
+(descriptor outputs)
+``dsc_clk`` to ``clk_core``     ``-end 2``                       ``-end 1``
+(``dsc_ready``)
+=============================== ================================ ===========================
+
+``dsc_clk`` has no arc in the view. Define it as a clock generated from
+``clk_core`` at the pin (edges 1, 2 and 5), with the source latency of the
+latency table. ``scan_en`` also reaches the register file, so bound its
+paths to ``pclk`` by 20 ns as the block's constraints bound the crossings,
+or they read about 8.8 ns short at the slow corner.
+
+``make view-check`` reads the views back in this way around a wrapper and
+compares each port group's worst slack with flat timing of the routed top,
+both with the budgets moved to the pins (release run). At every group but
+the samples the view reads within 5 ps of flat timing or worse. At the
+sample inputs setup reads 83 to 329 ps worse and hold 43 to 122 ps better,
+over the 20 ps that the check allows. Each sample port drives about 3 mm of
+wire to the delay cells that hold repair put above the partitions, and a pin
+capacitance with the wire's delay inside the view does not give the delay
+that your driver sees on that line. Keep 0.15 ns of extra hold margin on the
+sample inputs when you time against the view, or time them flat with the
+hand-off's netlists and SPEF. Sample hold has 1.89 ns to spare at the fast
+corner in flat timing.
+
+Not checked
+-----------
+
+================== =====================================================
+item               state in the release run
+================== =====================================================
+SRAMs              black boxes to DRC and LVS at both levels
+density            DRC ran without the density rules
+power              glitch power left out, because the activity comes
+                   from a run without cell delays
+extraction corners slow and fast wire capacitance taken as 1.12 and 0.88
+                   times that of one nominal rule file
+reset pins         ``rst_n`` and ``presetn`` bounded by a maximum delay
+                   to their synchronizers, with no port budget
+standard vectors   the SFD values and code generators typed in without a
+                   copy of the standard, and checked against the model
+================== =====================================================
