@@ -8,7 +8,9 @@ shift mode, at the slow and the fast corner, with 5% OCV. The partition
 the top over the four routed partitions covers the paths across the edge.
 Each class of violation met on the way is listed below with the run that
 showed it. A class that never failed is listed with a run that showed it
-clean.
+clean. In the after column, the figures of top sign-off, flat timing, the
+top's placement and the stricter antenna deck are those of the release run
+(:doc:`release_signoff`).
 
 Classes of violation
 --------------------
@@ -28,7 +30,7 @@ Classes of violation
      - The scan segments of the top did not start near the scan outputs of the last partition or end near the scan pins on the west edge.
      - The segments of the top run east to west in horizontal stripes.
      - not recorded
-     - +1.107 ns at placement of the top, +1.180 ns top sign-off, +1.328 ns partition sign-off
+     - +0.987 ns at placement of the top, +1.082 ns top sign-off, +1.328 ns partition sign-off
    * - hold, functional mode, inside the partition
      - :doc:`part_route`, first balanced trees
      - The trees were balanced on plain wire estimates, which put the clk_core and clk_d4 trees 0.2 ns later than extraction does, so the clk_d2 tree came out 0.63 ns late.
@@ -40,25 +42,31 @@ Classes of violation
      - The 5% derates on the unshared trunks of the top (about 3 ns each) take about 0.3 ns from every crossing inside a partition, which the partition timed alone does not see.
      - The functional constraints of the partition give the six crossings between its clocks 0.40 ns of hold uncertainty (146 more hold buffers).
      - -0.028 ns at 8 endpoints, fast corner
-     - +0.091 ns (flow extraction), +0.071 ns on the sign-off layouts
+     - +0.071 ns flat
    * - hold, shift mode
      - :doc:`top_route` (trunks delayed 0.53 ns), then :doc:`flat_first`
      - In shift the register file runs on the root through its clock mux, and the flow repaired hold in functional mode only.
      - The register file clock is delayed to the core family, and the top repairs shift-mode hold in a stage of its own.
      - -0.102 ns at 106 to 174 ends in the register file, then -0.028 ns flat at 11 endpoints
-     - +0.081 ns flat (flow extraction), +0.105 ns top sign-off
+     - +0.071 ns flat, +0.112 ns top sign-off
    * - slew and capacitance
      - :doc:`top_route` (port buffers everywhere)
      - The nearest rows for a sample-port buffer lie above the partitions, 4.6 mm of wire away.
-     - The sample ports are wired to their partition pins without a port buffer, and ``dsc_clk`` is buffered at its port. Hold repair later put four or five delay cells on each sample net in the band above the partitions, because at the top the sample budget counts from the clk_d4 edge at the pin (the top has no clk_d4 register of its own). Each sample port therefore carries 3.2 to 3.4 mm of wire and 0.31 to 0.81 pF at the slow corner in the counted run at dcdfaf1, which the integration notes give the SoC.
+     - The sample ports are wired to their partition pins without a port buffer, and ``dsc_clk`` is buffered at its port. Hold repair later put four or five delay cells on each sample net in the band above the partitions, because at the top the sample budget counts from the clk_d4 edge at the pin (the top has no clk_d4 register of its own). Each sample port therefore carries 3.2 to 3.4 mm of wire and 0.36 to 0.74 pF at the slow corner in the release run, which the integration notes give the SoC.
      - 2.85 ns at ``u_part2/smp_data[4]`` (limit 2.507 ns), 437 fF on the port buffers
-     - 0.183 ns (limit 0.595 ns) and 37.28 fF (limit 64 fF) at top sign-off
+     - 0.245 ns (limit 0.595 ns) and 58.10 fF (limit 64 fF) at top sign-off
    * - skew
      - :doc:`flat_first`
      - The divider and the synchronizers beside the root (13 registers) took the edge 0.4 ns before the core registers of the partitions, because the trunk buffers were added after the trees had been balanced.
      - The top delays these early root registers to the mean latency of the core family.
      - 0.633 ns, clk_core over the whole die (limit 0.6 ns)
-     - 0.269 ns (flow extraction), 0.294 ns on the sign-off layouts
+     - 0.258 ns, clk_core over the whole die (pclk 0.059 ns)
+   * - timing views against flat timing
+     - :doc:`view_readback`
+     - The views were timed on the layout tool's own extraction, with the platform's 2-ohm vias and one capacitance for every corner, and the first reading took the clocks as ideal.
+     - The views are timed on OpenROAD's extraction with the kit's cut resistances and each corner's capacitance, and they are read with propagated clocks.
+     - up to +0.42 ns at output groups (slow corner, first views read with propagated clocks)
+     - no top-only group more than 5 ps better than flat timing (the descriptor port up to 80 ps worse), sample hold 43 to 122 ps better, open
    * - global-route overflow, partition
      - :doc:`part_global_route`
      - Clustering gave every cell the one domain that its loads share, so the eight-way read selection of the hypothesis table was fenced into the 64 um d2 band and all 2,304 table bits crossed its border.
@@ -94,7 +102,7 @@ Classes of violation
      - The sign-off command judges antennas at each level alone and reads the partition at the top as a macro, so no check of its sees the gates and drivers behind a partition pin.
      - A diode stands above each partition input and beside each gate that a partition drives (559 in that run, 535 in the sign-off layouts), and :doc:`antenna_boundary` checks the merged GDS by the kit's stricter deck (``make antenna-strict``).
      - not run; 802.8 by the stricter deck with the partition diodes taken out
-     - 0 over 200, worst 199.7 at the top and 198.5 in the partition
+     - 0 over 200, worst 199.5 at the top and 198.5 in the partition
 
 Timing
 ------
@@ -121,7 +129,7 @@ The first sign-off timing of the partition, on the 64-stream layout, failed
 ``port_buffers`` on 39 outputs driven straight from flops. The clock-tree
 stage now buffers every port that switches, and sign-off reports none. The
 worst skew between clk_core and a divided clock at the crossing flops is
-0.087 ns in the partitions and 0.244 ns at the top, as the Crossing table
+0.118 ns in the partitions and 0.251 ns at the top, as the Crossing table
 page gives it.
 
 Physical checks
@@ -136,8 +144,10 @@ see, are checked by the project's own run of the kit's stricter deck
 Worst paths
 -----------
 
-The paths below come from the counted run, :doc:`make_signoff_head` at
-commit ``dcdfaf1``.
+The paths below come from the release run, :doc:`release_signoff`, at
+commit ``7442fee``. The partition's layout is the same as in the counted run
+at ``dcdfaf1`` (:doc:`make_signoff_head`), and so are its 12 paths. The top
+was laid out again against the partition's new views, so its paths are new.
 
 Each group gives the three worst paths of one check at one corner over both
 modes. A path marked "both" has the same slack in func and shift mode to
@@ -145,7 +155,7 @@ within 0.001 ns. Slack is in ns, with 5% OCV and an uncertainty of 0.26 ns
 for setup and 0.05 ns for hold. Recovery counts as setup. Register names
 leave out the suffix that synthesis appends (``$_DFF_PN0_`` and the like).
 The top times the partitions through their Liberty views, so top paths 4 to
-6 end at a partition pin.
+6 start at a partition pin.
 
 Partition:
 
@@ -177,7 +187,7 @@ What to try next in the partition:
    clk_d2 period, but that is an RTL change and needs a reason under the
    freeze.
 4. The exit latch is open in every low clock phase, so in functional mode it
-   passes the changes of the last chain flop onto 83 to 93 fF of top wire,
+   passes the changes of the last chain flop onto 70 to 198 fF of top wire,
    and holding it closed while ``scan_en`` is low would save that power.
 5. Same as 4 for chain 6, whose exit latch runs on clk_d2 in functional
    mode.
@@ -203,52 +213,65 @@ Top:
 === ===== ====== ===== ============================================== ================================================= =====
 no. check corner mode  start point                                    end point                                         slack
 === ===== ====== ===== ============================================== ================================================= =====
-1   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[2]``       ``u_hypstore.rec_data[2]/D``                      1.180
-2   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[0]``       ``u_hypstore.rec_data[0]/D``                      1.183
-3   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[46]``      ``u_hypstore.rec_data[46]/D``                     1.209
-4   setup fast   func  ``u_part2/scan_out[0]``                        ``u_part3/scan_in[0]``                            3.297
-5   setup fast   func  ``u_part2/scan_out[7]``                        ``u_part3/scan_in[7]``                            3.312
-6   setup fast   func  ``u_part0/scan_out[7]``                        ``u_part1/scan_in[7]``                            3.315
-7   hold  slow   func  ``u_egress.dsc_data[15]/Q``                    ``dsc_data[15]`` (port)                           0.316
-8   hold  slow   func  ``u_egress.dsc_data[20]/Q``                    ``dsc_data[20]`` (port)                           0.318
-9   hold  slow   func  ``u_egress.dsc_data[2]/Q``                     ``dsc_data[2]`` (port)                            0.330
-10  hold  fast   shift ``u_reset_retime.stages[3]/Q``                 ``u_regs.u_sync_error_sync.stage_1/SCD``          0.105
-11  hold  fast   shift ``u_regs.u_config_request_sync.stage_1/Q``     ``u_regs.u_config_acknowledge_sync.stage_1/SCD``  0.109
-12  hold  fast   both  ``u_viterbi.g_word[2].kept[58]/Q``             ``u_viterbi.g_word[4].kept[36]/SCD``              0.112
+1   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[62]``      ``u_hypstore.rec_data[62]/D``                     1.082
+2   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[56]``      ``u_hypstore.rec_data[56]/D``                     1.084
+3   setup slow   func  ``u_hypstore.u_store.u_macro/A_DOUT[53]``      ``u_hypstore.rec_data[53]/D``                     1.088
+4   setup fast   func  ``u_part3/scan_out[7]``                        ``u_egress.pin_write_data[61]/SCD``               3.229
+5   setup fast   func  ``u_part0/scan_out[0]``                        ``u_part1/scan_in[0]``                            3.283
+6   setup fast   func  ``u_part1/scan_out[0]``                        ``u_part2/scan_in[0]``                            3.297
+7   hold  slow   shift ``u_regs.snapshot[3]/Q``                       ``u_regs.holding[16]/SCD``                        0.342
+8   hold  slow   shift ``u_regs.config_request/Q``                    ``u_regs.u_config_request_sync.stage_1/D``        0.347
+9   hold  slow   both  ``u_regs.snapshot[151]/Q``                     ``u_regs.g_counter[4].count[23]/SCD``             0.350
+10  hold  fast   shift ``u_regs.config_valid/Q``                      ``u_regs.u_config_valid_sync.stage_1/D``          0.112
+11  hold  fast   shift ``u_egress.captured[5]/Q``                     ``u_regs.counter_copy[183]/SCD``                  0.117
+12  hold  fast   both  ``u_egress.captured[11]/Q``                    ``u_egress.dsc_data[11]/D``                       0.117
 === ===== ====== ===== ============================================== ================================================= =====
 
 What to try next at the top:
 
-1. The capture registers take their clk_d2 edge at 3.37 ns and the SRAM its
-   clock at 3.55 ns, so a capture branch about 0.18 ns later would add that
-   much margin, and the SRAM-to-capture hold of 1.99 ns at the fast corner
+1. The capture registers take their clk_d2 edge at 3.46 ns and the SRAM its
+   clock at 3.63 ns, so a capture branch about 0.17 ns later would add that
+   much margin, and the SRAM-to-capture hold of 2.02 ns at the fast corner
    leaves room for it.
-2. The SRAM output drives a single flop here (6 fF), so there is no driver
-   to resize and the margin has to come from the clock as in 1.
+2. The SRAM output reaches the flop through a repair buffer
+   (``sg13g2_buf_1``) placed beside the flop, which adds 0.11 ns. Taking it
+   out would return up to that much, and the rest has to come from the clock
+   as in 1.
 3. Almost all of this path is the 6.80 ns access of the SRAM at the slow
    corner, so neither area nor power can be saved on it.
-4. This hop is used only in shift, where the worst such hop has 16.8 ns, and
-   holding the exit latch of the partition closed in functional mode
-   (partition path 4) would stop its 83 fF wire from switching.
-5. Same as 4, with 93 fF of wire.
-6. The five worst hops, between all three pairs of neighbours, lie within
-   0.03 ns of each other, which shows that the trunks stay matched, so no
-   placement change is needed.
-7. ``dsc_clk`` leaves its port 1.39 ns after the data registers take their
-   clock, because its gate hangs at the end of 24 root-tree buffers, so
-   these outputs carry two delay cells each (about 1.1 ns), and feeding the
-   gate from an earlier point of the root would save them.
-8. The ``dsc_clk`` gate also drives 169 fF with a 1.06 ns transition at the
-   slow corner, within the 2.5 ns limit of the cell, and a gate placed near
-   the north-edge port would give the SoC a sharper edge.
-9. When the clock is moved, keep at least the 0.19 ns that these outputs
-   show at the fast corner, because the minimum output delay of the port is
-   0 ns.
-10. In shift the register file takes the root 0.18 ns after the core family
-    through its clock mux, so a delay cell covers this hop, and stitching
-    the register file flops in one run per chain would leave fewer such
-    hops.
-11. Same as 10, from a clk_core synchronizer to a pclk one.
-12. This hop joins two capture words of the decoder behind different gates
-    and carries no delay cell, so ordering the flops of each word together
-    would give it margin, as in partition path 10.
+4. Chain 7 leaves ``u_part3`` and enters the top's own segment at the
+   egress, about 1.6 mm to the west, on 198 fF of wire at the fast corner,
+   while chains 3 and 4 enter at the hypothesis store above the partition on
+   16 to 17 fF. Starting the segment of chain 7 nearer the exit pin would
+   shorten that wire, and holding the exit latch closed in functional mode
+   (partition path 4) would stop it from switching. The hop is used only in
+   shift, where it keeps 17.7 ns.
+5. This hop is used only in shift, where the worst hop between partitions
+   keeps 16.7 ns. The exit latch of chain 0 runs on clk_d2 in functional
+   mode, and holding it closed there would stop its 84 fF of wire from
+   switching, as partition path 4 describes for chain 7.
+6. Same as 5, with 74 fF of wire. The six hops of chains 0 and 7, between
+   all three pairs of neighbours, lie within 0.05 ns of each other, which
+   shows that the trunks stay matched, so no placement change is needed.
+7. In shift the register file runs on the root through its clock mux. This
+   hop from a clk_d2 snapshot flop into a pclk holding flop therefore joins
+   two trees that part at the first leaf buffer of the root, and one hold
+   buffer (0.11 ns) covers it. Stitching the pclk flops of the register file
+   in one run per chain would leave fewer such hops.
+8. This is the first stage of the configuration request synchronizer, which
+   is timed only in shift, where pclk comes from the root too. One hold
+   buffer (0.14 ns) covers it, and because functional mode treats the
+   crossing as asynchronous, nothing here is worth changing.
+9. This hop joins a counter snapshot to a counter behind another clock gate
+   of the register file and carries no delay cell, so ordering the flops of
+   each gate together would give it margin, as in partition path 10.
+10. Same as 8 in the other direction, from the core-family flag into the
+    first stage of a pclk synchronizer, with one delay cell (0.08 ns at the
+    fast corner).
+11. Same as 7, from a capture flop of the egress into a pclk copy register,
+    here with no delay cell.
+12. This is a plain copy from a capture register of the egress into its
+    descriptor register, with no logic and no delay cell. It meets hold
+    because the descriptor register takes clk_d2 through the port gate, at
+    1.67 ns against 1.47 ns at the fast corner. If that gate is ever fed
+    earlier, these copies will need delay cells.

@@ -78,8 +78,8 @@ apb_out    setup  8.311     8.307     9.178     9.175
            hold   0.694     0.699     0.220     0.223    
 ========== ====== ========= ========= ========= =========
 
-Every group outside the sample inputs agrees with flat timing within 5 ps,
-or reads worse (the descriptor port by up to 80 ps, through the arrival of
+No group outside the sample inputs reads more than 5 ps better than flat
+timing. Some read worse (the descriptor port by up to 80 ps, through the arrival of
 ``dsc_clk`` that the view cannot carry). At the sample inputs setup reads
 83 to 329 ps worse and hold 43 to 122 ps better, so ``make view-check``
 fails on the eight sample hold rows.
@@ -116,9 +116,9 @@ OpenROAD's extraction, relaid top   -0.004  -0.080  +0.003   +0.115
   fast) took the APB and descriptor groups to within 40 ps.
 * That extraction still differed from sign-off's. The views are now timed
   on OpenROAD's extraction of the routed DEF with the kit's rules, one copy
-  a corner (``flow/extract.tcl``), and every top-only group agrees within
-  5 ps. The partition's views changed with it, and the top was laid out
-  again against them.
+  a corner (``flow/extract.tcl``), and no top-only group reads more than
+  5 ps better. The partition's views changed with it, and the top was laid
+  out again against them.
 * Writing the views with the port drivers in the constraints gave the same
   Liberty as without them, so the driver is not counted into the arcs.
 
