@@ -74,10 +74,22 @@ set_output_delay {*}$core_outside -max [expr {0.25 * 8.68}] [get_ports {scan_out
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # South edge, samples
-set d4_outside [at_mean_arrival clk_d4]
-set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
-set_input_delay {*}$d4_outside -max 14.0 $sample_inputs
-set_input_delay {*}$d4_outside -min 0.0 $sample_inputs
+# The samples are captured only inside the partitions, so their budget counts from the clk_d4 arrival at those registers, as in the partition's own constraints. Where the partitions are read as timing views, that arrival is the one at each partition's clk_d4 pin plus the shortest latency that the view gives behind the pin. Each sample port is then wired straight to its partition pin, with no hold cell.
+if {[llength [get_lib_cells -quiet */fsync_part]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    source constraints/partition_latency.tcl
+    set part_d4_latency [partition_clock_latency clk_d4]
+    foreach index {0 1 2 3} {
+        set sample_inputs [get_ports "smp${index}_data[*] smp${index}_valid smp${index}_first"]
+        set d4_inside [list -clock clk_d4 -reference_pin [get_pins u_part$index/clk_d4]]
+        set_input_delay {*}$d4_inside -max [expr {$part_d4_latency + 14.0}] $sample_inputs
+        set_input_delay {*}$d4_inside -min $part_d4_latency $sample_inputs
+    }
+} else {
+    set d4_outside [at_mean_arrival clk_d4]
+    set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
+    set_input_delay {*}$d4_outside -max 14.0 $sample_inputs
+    set_input_delay {*}$d4_outside -min 0.0 $sample_inputs
+}
 
 # North edge, descriptors
 set descriptor_outputs [get_ports {dsc_data[*] dsc_valid}]

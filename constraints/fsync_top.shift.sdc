@@ -36,10 +36,25 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Tester ports
 # Every data port is driven and strobed a quarter of the shift period from the root edge.
 set shift_outside [at_mean_arrival clk_core]
-set shift_inputs [get_ports {scan_in[*] div_sync smp*_data[*] smp*_valid smp*_first dsc_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set shift_inputs [get_ports {scan_in[*] div_sync dsc_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set shift_outputs [get_ports {scan_out[*] dsc_data[*] dsc_valid apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$shift_outside -max 10.0 $shift_inputs
 set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
+# The samples count from the partitions' registers, as in functional mode. In shift the partition's clk_d4 pin carries the root.
+if {[llength [get_lib_cells -quiet */fsync_part]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    source constraints/partition_latency.tcl
+    set part_d4_latency [partition_clock_latency clk_d4]
+    foreach index {0 1 2 3} {
+        set sample_inputs [get_ports "smp${index}_data[*] smp${index}_valid smp${index}_first"]
+        set shift_inside [list -clock clk_core -reference_pin [get_pins u_part$index/clk_d4]]
+        set_input_delay {*}$shift_inside -max [expr {$part_d4_latency + 10.0}] $sample_inputs
+        set_input_delay {*}$shift_inside -min $part_d4_latency $sample_inputs
+    }
+} else {
+    set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
+    set_input_delay {*}$shift_outside -max 10.0 $sample_inputs
+    set_input_delay {*}$shift_outside -min 0.0 $sample_inputs
+}
 set_output_delay {*}$shift_outside -max 10.0 $shift_outputs
 set_output_delay {*}$shift_outside -min 0.0 $shift_outputs
 # The dsc_clk port carries the shift clock itself, so it departs on the root edge with no delay.
