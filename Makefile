@@ -64,20 +64,23 @@ routed_netlists := SCAN_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v SCAN_TOP_N
 signoff_steps := \
   "layout of both levels|$(MAKE) --no-print-directory layout-part layout-top FLOW_THREADS=$(SIGNOFF_JOBS)" \
   "antennas across the partition edge, in the background|rm -f $(ANTENNA_DIR)/*.lyrdb $(ANTENNA_DIR)/*.txt && $(MAKE) --no-print-directory -j 2 $(antenna_layouts_made) antenna-strict antenna-strict-case ANTENNA_THREADS=3" \
-  "floorplan targets on the routed layouts|$(MAKE) --no-print-directory layout-check" \
+  "floorplan targets on the routed layouts|$(MAKE) --no-print-directory layout-check layout-check-case" \
   "feed points up to date|$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/fsync_top.sources.toml" \
   "sign-off of fsync_part|signoff run signoff/fsync_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
   "sign-off of fsync_top|signoff run signoff/fsync_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
+  "input port loads on sign-off's wires|$(MAKE) --no-print-directory port-loads port-loads-case" \
   "scan shift on the routed netlists|$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-cases $(routed_netlists)" \
   "four-state reset check on the routed netlists|$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case $(routed_netlists)" \
-  "flat timing, clock skew and crossing table|$(MAKE) --no-print-directory flat-timing clock-skew crossing-table flat-check-case FLAT_SOURCE=signoff"
+  "flat timing, clock skew and crossing table|$(MAKE) --no-print-directory flat-timing clock-skew crossing-table flat-check-case FLAT_SOURCE=signoff" \
+  "read-back of the top's views|$(MAKE) --no-print-directory view-check view-check-case FLAT_SOURCE=signoff"
 
 .PHONY: signoff
 signoff:
-	@failed=""; step=0; mkdir -p $(ANTENNA_DIR); \
+	@failed=""; step=0; total=0; mkdir -p $(ANTENNA_DIR); \
+	for entry in $(signoff_steps); do total=$$((total + 1)); done; \
 	for entry in $(signoff_steps); do \
 	  step=$$((step + 1)); name="$${entry%%|*}"; command="$${entry#*|}"; \
-	  echo "signoff: step $$step of 9, $$name, at $$(date +%T)"; \
+	  echo "signoff: step $$step of $$total, $$name, at $$(date +%T)"; \
 	  case "$$name" in \
 	    *"in the background") background=$$step; bash -c "$$command" > $(ANTENNA_DIR)/signoff_step.log 2>&1 & pid=$$! ;; \
 	    *) bash -c "set -o pipefail; $$command" || { echo "signoff: FAIL step $$step, $$name"; failed="$$failed $$step"; } ;; \

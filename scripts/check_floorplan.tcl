@@ -17,6 +17,7 @@ set target_chains 8
 set target_keep_out 250.0
 set target_margin 20.0
 set most_channel 25.0
+set port_buffer_reach 40.0
 set target_aspect 1.5
 set lockup_cell sg13g2_dllrq_1
 set sync_first_stage_pattern *stage_1*
@@ -190,6 +191,36 @@ if {[llength $misplaced] == 0} {
   fail "pins: [llength $misplaced] on the wrong edge: [lrange $misplaced 0 9]"
 }
 
+# Each sample input of the partition meets one buffer or delay cell beside
+# its pin, which is all that the top's wire drives
+if {$level eq "fsync_part" && [info exists ::env(CHECK_ROUTED)]} {
+  set buffered 0
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    if {![string match smp_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
+      set port_box [$bterm getBBox]
+      set box [[$load getInst] getBBox]
+      set distance [micron [expr {abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])}]]
+      if {$distance <= $port_buffer_reach} {
+        incr buffered
+        continue
+      }
+    }
+    lappend bare [$bterm getName]
+  }
+  if {[llength $bare] == 0 && $buffered == 10} {
+    pass "pins: all 10 sample inputs meet one buffer or delay cell within $port_buffer_reach um of the pin"
+  } else {
+    fail "pins: $buffered sample inputs buffered beside the pin, the rest meet more or other cells or a far buffer: [lrange $bare 0 9]"
+  }
+}
+
 # Macro orientation and place
 
 set macros {}
@@ -320,6 +351,28 @@ if {$level eq "fsync_top"} {
     pass "pins: all 40 sample ports stand under their partition pins"
   } else {
     fail "pins: $aligned sample ports aligned, off their partition pins: $unaligned"
+  }
+
+  # Each sample port is wired straight to its partition pin, with no cell
+  set straight 0
+  set crowded {}
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      if {![string match smp_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
+        incr straight
+      } else {
+        lappend crowded "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $crowded] == 0 && $straight == 40} {
+    pass "pins: all 40 sample ports are wired straight to their partition pins, with no cell on the nets"
+  } else {
+    fail "pins: $straight sample nets straight, [llength $crowded] carry cells or other pins: [lrange $crowded 0 9]"
   }
 
   # North pins west of the SRAM row

@@ -81,3 +81,29 @@ reset-xcheck-case:
 	$(call expect_failure,reset-xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_case \
 	  XCHECK_PART_NETLIST=$(CHECKS_DIR)/xcheck_case/fsync_part.v,$(CHECKS_DIR)/xcheck_case.log,xcheck: FAIL u_part0.hyp_valid unknown)
 	@echo "checks: the X-check failed the partition with a reset removed"
+
+# Input port loads of the routed top, on sign-off's slow-corner wires
+LOADS_LIMIT_FF ?= 50
+LOADS_NETLIST ?= build/flow/fsync_top/final.v
+LOADS_SPEF ?= build/signoff/fsync_top/parasitics/slow_1p08V_125C.spef
+LOADS_PART_VIEW ?= build/flow/fsync_part/fsync_part_slow.lib
+loads_env = LOADS_LIMIT_FF=$(LOADS_LIMIT_FF) LOADS_NETLIST=$(LOADS_NETLIST) LOADS_PART_VIEW=$(LOADS_PART_VIEW)
+
+.PHONY: port-loads port-loads-case
+port-loads:
+	@mkdir -p $(CHECKS_DIR)/loads
+	$(loads_env) LOADS_SPEF=$(LOADS_SPEF) LOADS_REPORT=$(CHECKS_DIR)/loads/loads.tsv \
+	  sta -no_init -no_splash -exit scripts/port_loads/loads.tcl 2>&1 | tee $(CHECKS_DIR)/loads/loads.log | grep "^loads:"
+	@grep -q "^loads: PASS" $(CHECKS_DIR)/loads/loads.log
+
+# Give one sample port 100 times its wire, which must fail
+port-loads-case:
+	@mkdir -p $(CHECKS_DIR)/loads_case
+	python3 scripts/port_loads/heavy_net.py --spef $(LOADS_SPEF) --net 'smp0_data[0]' --factor 100 \
+	  --out $(CHECKS_DIR)/loads_case/heavy.spef
+	@if $(loads_env) LOADS_SPEF=$(CHECKS_DIR)/loads_case/heavy.spef LOADS_REPORT=$(CHECKS_DIR)/loads_case/loads.tsv \
+	    sta -no_init -no_splash -exit scripts/port_loads/loads.tcl > $(CHECKS_DIR)/loads_case/loads.log 2>&1; then \
+	  echo "checks: FAIL the port load check passed a heavy sample port"; exit 1; fi
+	@grep "^loads: FAIL" $(CHECKS_DIR)/loads_case/loads.log
+	@grep -q "^loads: FAIL smp0_data\[0\] loads" $(CHECKS_DIR)/loads_case/loads.log || { echo "checks: FAIL the heavy port was not named"; exit 1; }
+	@echo "checks: the port load check failed the heavy sample port"

@@ -53,6 +53,52 @@ if {[llength $block_port_buffers] > 0} {
 }
 note "[llength $block_port_buffers] ports wired straight to partition pins"
 
+# Keep the sample nets as straight wires. The partitions meet their own
+# sample hold, so no repair may put a cell on these nets.
+set sample_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match smp* [$bterm getName]]} {
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    lappend sample_nets [$net getName]
+  }
+}
+note "[llength $sample_nets] sample nets kept as straight wires"
+
+# Buffer the inputs that the constraints hold constant, which buffer_ports
+# leaves out
+foreach port $held_input_ports {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port
+}
+
+# Move every input port's buffer beside its port and keep it there, so that
+# the SoC drives only the pin and a short wire. The placer pulls the buffers
+# of wide nets such as scan_en towards their loads, and repair would trade
+# them for larger ones further in.
+set core [$block getCoreArea]
+set kept_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setDoNotTouch 1
+  incr kept_port_buffers
+}
+note "$kept_port_buffers input port buffers moved beside their ports and kept"
+
 # Give the forwarded clock a buffer of its own at its port
 foreach port $forwarded_clock_ports {
   set bterm [$block findBTerm $port]

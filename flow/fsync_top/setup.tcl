@@ -77,6 +77,8 @@ set regs_clock_mux {u_clkgen.u_regs_mux.u_cell A0 A1}
 set forwarded_clock_buffer sg13g2_buf_8
 set forwarded_clock_inset 10.0
 set block_port_reach 40.0
+set held_input_ports {test_mode}
+set port_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
