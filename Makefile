@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/antenna.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 # Continuous integration
 
