@@ -275,3 +275,168 @@ What to try next at the top:
     because the descriptor register takes clk_d2 through the port gate, at
     1.67 ns against 1.47 ns at the fast corner. If that gate is ever fed
     earlier, these copies will need delay cells.
+
+Timing exceptions
+-----------------
+
+Every exception of both levels has its reason in the comment above it, and
+the tables below give each one with the endpoints that it covers in the
+release run (:doc:`release_signoff`, commit ``7442fee``) at the slow corner.
+Neither level uses ``set_multicycle_path`` or ``set_disable_timing``. The
+crossings between the partition's three clocks carry 0.40 ns of extra hold
+uncertainty, which is a margin rather than an exception (see Timing).
+
+The counts of ``set_max_delay`` and ``set_false_path`` are sign-off's own,
+from the timing audit of that run. Sign-off records no count for
+``set_case_analysis``, so those were counted with OpenSTA 3.1.0 on the same
+routed netlist, sign-off's slow-corner SPEF and the same SDC. The session
+releases one case at a time with ``unset_case_analysis`` and compares every
+path end and every check pin held constant with the full constraints. A case
+counts an endpoint whose check exists only without it, whose worst slack
+moves by more than 0.5 ps, or whose pin it holds constant. An endpoint whose
+cut path was not its worst is missed, so these counts are lower bounds. The
+same sessions find 23,158 timed endpoints in each mode of the partition, and
+6,537 (func) and 6,536 (shift) at the top, which add up to sign-off's 46,316
+and 13,073. The exception column names clocks and ports without the SDC's
+``get_clocks`` and ``get_ports`` where the meaning stays clear.
+
+Partition, functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - exception
+     - endpoints
+     - reason
+   * - ``set_case_analysis 0 [get_ports test_mode]``
+     - 7,701 (7,550 resets, 123 gate enables, 28 data pins), OpenSTA
+     - Functional mode holds ``test_mode`` low, so the reset bypass muxes
+       pass the retimed reset. Each counted endpoint loses a path from the
+       ``rst_core_n`` pin.
+   * - ``set_case_analysis 0 [get_ports scan_en]``, sign-off only
+     - 7,733 (``SCE`` of 7,610 flops and 123 clock gates), OpenSTA
+     - Sign-off holds ``scan_en`` low. The flow leaves it free so that the
+       scan paths get hold repair.
+
+Partition, shift mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - exception
+     - endpoints
+     - reason
+   * - ``set_case_analysis 1 [get_ports test_mode]``
+     - 7,607 (7,550 resets, 34 gate enables, 23 data pins), OpenSTA
+     - Shift holds ``test_mode`` high, which takes every reset straight from
+       its pin. Each counted endpoint loses a path from the retimed reset.
+   * - ``set_case_analysis 1 [get_ports scan_en]``
+     - 7,733 (``SCE`` of 7,610 flops and 123 clock gates), OpenSTA
+     - Shift holds ``scan_en`` high, so every register loads its scan input.
+       ``scan_en`` has no input delay in shift, so without the case these
+       pins would be unconstrained.
+   * - ``set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n]``
+     - 7,705, sign-off
+     - The tester holds ``rst_core_n`` inactive during shift and the bypass
+       muxes take it to every register, so it is bounded to one shift
+       period as an asynchronous input.
+   * - ``set_false_path -hold -from [get_ports rst_core_n]``
+     - 7,705, sign-off
+     - The hold side of the same bound.
+
+Top, functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - exception
+     - endpoints
+     - reason
+   * - ``set_case_analysis 0 [get_ports test_mode]``
+     - 1,241 (522 scan inputs, 395 data inputs, 308 resets, 16 others),
+       OpenSTA
+     - Functional mode holds ``test_mode`` low, so the gates divide, the
+       register file runs on ``pclk`` and the reset synchronizers drive the
+       resets.
+   * - ``set_case_analysis 0 [get_ports scan_en]``, sign-off only
+     - 2,118 (``SCE`` of 2,084 flops and 30 clock gates, ``scan_en`` of the
+       four partitions), OpenSTA
+     - Sign-off holds ``scan_en`` low. The flow leaves it free so that the
+       scan paths get hold repair.
+   * - ``set_max_delay 8.68 -from pclk -to clk_core_gated``
+     - 177, sign-off
+     - ``pclk`` meets the core family only through two-flop synchronizers
+       and data held across a request and acknowledge loop, so each path is
+       bounded to one period of the capturing clock and has no hold check.
+   * - ``set_max_delay 17.36 -from pclk -to clk_d2``
+     - 155, sign-off
+     - As above.
+   * - ``set_max_delay 20.0 -from {clk_core clk_core_gated clk_d2} -to pclk``
+     - 390, sign-off
+     - As above.
+   * - ``set_false_path -hold -from pclk -to {clk_core_gated clk_d2}``
+     - 332, sign-off
+     - As above, the hold side.
+   * - ``set_false_path -hold -from {clk_core clk_core_gated clk_d2} -to pclk``
+     - 390, sign-off
+     - As above, the hold side.
+   * - ``set_max_delay 8.68 -to u_part*/cfg_ts_preset[*]``
+     - 112, sign-off
+     - TS_PRESET reaches the partitions as a static value that changes only
+       while the core family is in reset, so it is bounded to one core
+       period with no hold check.
+   * - ``set_false_path -hold -to u_part*/cfg_ts_preset[*]``
+     - 112, sign-off
+     - As above, the hold side.
+   * - ``set_max_delay 8.68 -from rst_n``
+     - 6, sign-off
+     - ``rst_n`` and ``presetn`` reach only reset synchronizers in this mode,
+       so each is bounded to one period of the clock that it resets and has
+       no hold check.
+   * - ``set_false_path -hold -from rst_n``
+     - 6, sign-off
+     - As above.
+   * - ``set_max_delay 20.0 -from presetn``
+     - 3, sign-off
+     - As above.
+   * - ``set_false_path -hold -from presetn``
+     - 3, sign-off
+     - As above.
+
+Top, shift mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - exception
+     - endpoints
+     - reason
+   * - ``set_case_analysis 1 [get_ports test_mode]``
+     - 1,805 (1,762 resets, 20 gate enables, 11 data pins, 12 pins of
+       gates and partitions), OpenSTA
+     - Shift holds ``test_mode`` high, which takes every reset straight from
+       its pin.
+   * - ``set_case_analysis 1 [get_ports scan_en]``
+     - 2,118 (as in functional mode), OpenSTA
+     - Shift holds ``scan_en`` high, so every register loads its scan input.
+   * - ``set_max_delay 40.0 -ignore_clock_latency -from {rst_n presetn}``
+     - 1,831, sign-off
+     - The tester holds ``rst_n`` and ``presetn`` inactive during shift and
+       the bypass muxes take them to every register, so each is bounded to
+       one shift period with no hold check.
+   * - ``set_false_path -hold -from {rst_n presetn}``
+     - 1,831, sign-off
+     - As above, the hold side.
+
+Sign-off's figure of excepted endpoints (15,410 at the partition, 5,348 at
+the top) adds the counts of the path exceptions over both modes, so an
+endpoint under a ``set_max_delay`` and its ``set_false_path -hold`` counts
+twice, and the 112 ``cfg_ts_preset`` pins count under the ``pclk`` bound
+too. Counted as distinct endpoints with OpenSTA, 7,705 of the partition's
+23,158 are under a path exception in shift mode and none in functional mode.
+At the top, 731 of 6,537 are in functional mode and 1,831 of 6,536 in shift
+mode.
