@@ -50,6 +50,14 @@ if {[llength [get_lib_cells -quiet */fsync_part]] > 0 && [info exists ::clock_tr
         set_input_delay {*}$shift_inside -max [expr {$part_d4_latency + 10.0}] $sample_inputs
         set_input_delay {*}$shift_inside -min $part_d4_latency $sample_inputs
     }
+} elseif {[llength [get_pins -quiet u_part0/u_ingress.capture_valid*/CLK]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # Flat timing sees the capture registers, which the sample valid flop stands for
+    foreach index {0 1 2 3} {
+        set sample_inputs [get_ports "smp${index}_data[*] smp${index}_valid smp${index}_first"]
+        set shift_inside [list -clock clk_core -reference_pin [lindex [get_pins u_part$index/u_ingress.capture_valid*/CLK] 0]]
+        set_input_delay {*}$shift_inside -max 10.0 $sample_inputs
+        set_input_delay {*}$shift_inside -min 0.0 $sample_inputs
+    }
 } else {
     set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
     set_input_delay {*}$shift_outside -max 10.0 $sample_inputs

@@ -38,6 +38,24 @@ proc check_timing {dir label inputs} {
       note "$label: $text"
     }
   }
+
+  # The sample inputs of the top, on their own
+  if {[dict get $inputs partitions] ne ""} {
+    foreach check {setup hold} {
+      set rows [lsearch -all -inline -index 1 -exact [lsearch -all -inline -index 0 -exact [read_rows $dir timing.txt] $check] samples]
+      if {[llength $rows] != 1} {
+        miss "$label: no $check row for the sample inputs in $dir/timing.txt"
+        continue
+      }
+      set row [lindex $rows 0]
+      set text "worst $check slack from the sample inputs [field $row wns] ns over [field $row endpoints] endpoints"
+      if {![string is double -strict [field $row wns]] || [field $row endpoints] == 0 || [field $row wns] < $min_slack} {
+        miss "$label: $text, below $min_slack ns or none timed"
+      } else {
+        note "$label: $text"
+      }
+    }
+  }
 }
 
 # Latency and skew of each functional session

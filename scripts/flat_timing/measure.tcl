@@ -52,6 +52,13 @@ foreach {check delay} {setup max hold min} {
       lappend rows [list $check [get_name $clock] wns [ns $slack] endpoints $count]
     }
   }
+
+  # Paths from the sample inputs, which reach the partitions with no top cell
+  if {[llength [get_ports -quiet smp*]] > 0} {
+    lassign [worst $delay -from [get_ports smp*]] count slack
+    lappend rows [list $check samples wns [ns $slack] endpoints $count]
+    note [format "%s from the sample inputs: worst slack %s ns over %d endpoints" $check [ns $slack] $count]
+  }
 }
 write_rows timing.txt $rows
 
