@@ -13,3 +13,15 @@ dict set tool_options clock_tree_synthesis {-max_skew 0.3}
 # the estimates put the partition's large clk_core and clk_d4 trees some
 # 0.2 ns later than extraction does, and trees balanced on them miss.
 dict set tool_steps wire_models {set_extraction_rules_file $::platform_dir/rcx_patterns.rules}
+
+# laypnr also buffers resets and block inputs against crosstalk, which no
+# sign-off limit asks for. The setting is kept in the database.
+dict set tool_steps repair_scope {set_signoff_parts -noise_cures 0}
+
+# Repair hold on extracted wires after detailed routing, route the changes
+# and extract again; the flow's own extraction follows in the finish stage.
+dict set tool_steps routed_hold {
+  repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -droute_end_iter $route_iterations -output_drc $report_dir/route_drc.rpt]
+}
