@@ -614,3 +614,181 @@ proc read_view_parasitics {corner} {
   read_spef $path
   note "read $path"
 }
+
+# Buffer trees
+
+# Split points {x y item} into groups of at most size, each time cutting the
+# longer side of their box where the count of groups divides
+proc split_by_place {points size} {
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
+  }
+  set groups [expr {($count + $size - 1) / $size}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_by_place [lrange $sorted $cut end] $size]]
+}
+
+# Move a pin to another net, also on a cell kept from the repairs
+proc move_iterm {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [$box xCenter] [$box yCenter] $iterm]
+}
+
+# Give a net with more loads than the fanout limit a tree of buffers, each
+# driving at most that many pins of one placed group, level by level up to
+# the driver. Clock nets are left to the tree builder. The branches are kept
+# from the repairs, which would otherwise shrink each buffer and then split
+# its loads again.
+proc buffer_fanout {net limit master prefix} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK GATE_N}} {
+      return 0
+    }
+    lappend loads $iterm
+  }
+  set room $limit
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr room -1
+    }
+  }
+  set added 0
+  while {[llength $loads] > $room} {
+    set next {}
+    foreach group [split_by_place [lmap iterm $loads {iterm_point $iterm}] $limit] {
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0 2]
+        continue
+      }
+      set name ${prefix}_[incr ::tree_buffers]
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      set x 0
+      set y 0
+      foreach point $group {
+        lassign $point px py iterm
+        move_iterm $iterm $branch
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      $branch setDoNotTouch 1
+      set input [$buffer findITerm A]
+      $input connect $net
+      lappend next $input
+      incr added
+    }
+    set loads $next
+  }
+  return $added
+}
+
+proc buffer_fanouts {limit master_name prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set ::tree_buffers 0
+  set nets 0
+  set added 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] - 1 <= $limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set count [buffer_fanout $net $limit $master $prefix]
+    if {$count > 0} {
+      incr nets
+      incr added $count
+    }
+  }
+  note "buffered $nets nets over a fanout of $limit with $added $master_name"
+}
+
+# Let one tie cell hold up to limit pins of a macro that lie within span um
+# of each other along its pin edge, in place of a tie cell for every pin.
+# The shared nets are kept whole through the later repairs.
+proc share_macro_ties {limit span} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach macro [block_instances] {
+    set tied {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getBTermCount] > 0} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[$net getITermCount] != 2} {
+        continue
+      }
+      set box [$iterm getBBox]
+      dict lappend tied [[$driver getMTerm] getName] [list [$box xCenter] [$box yCenter] $iterm [$driver getInst]]
+    }
+    dict for {output pins} $tied {
+      set xs [lmap pin $pins {lindex $pin 0}]
+      set ys [lmap pin $pins {lindex $pin 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                      [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+      set groups {}
+      set group {}
+      foreach pin [lsort -real -index $axis $pins] {
+        if {[llength $group] == $limit ||
+            ([llength $group] > 0 && [lindex $pin $axis] - [lindex $group 0 $axis] > [dbu $span])} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $pin
+      }
+      lappend groups $group
+      foreach group $groups {
+        lassign [lindex $group [expr {[llength $group] / 2}]] x y keep_iterm keeper
+        set shared [$keep_iterm getNet]
+        foreach pin $group {
+          lassign $pin px py iterm tie
+          if {$tie eq $keeper} {
+            continue
+          }
+          set old [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $shared
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old
+          incr removed
+        }
+        $keeper setLocation $x $y
+        $shared setDoNotTouch 1
+      }
+    }
+  }
+  note "shared tie cells among macro pins, $removed removed"
+}

@@ -216,3 +216,100 @@ proc balance_trees {clocks corner buffer tolerance} {
     note [format "%s: %d buffers at the root, mean latency %.3f ns against %.3f ns" $clock $added [dict get $means $clock] $target]
   }
 }
+
+# Give the midway latency of a clock's rising edge at one pin
+proc pin_latency {clock pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && [string is double -strict $early]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Remove the buffers that a net with no loads left behind it, up the tree
+proc drop_idle_buffers {net} {
+  while {$net ne "NULL" && [sink_count $net] == 0 && [$net getBTermCount] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Feed each macro's clock pin through a buffer of its own from a net higher
+# up the tree, the lowest whose driver sees the edge at least lead before
+# the pin does and has room under the fanout limit. The buffer stands by
+# that driver, so that the long wire to the macro loads the buffer alone.
+proc lead_macro_clocks {clock corner lead buffer limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin name]]
+    set latency [pin_latency $clock $pin $corner]
+    set net [$iterm getNet]
+    set chosen NULL
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        if {[sink_count $net] < $limit} {
+          set chosen $net
+        }
+        break
+      }
+      set driver_inst [$driver getInst]
+      set early [pin_latency $clock [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] $corner]
+      if {$early ne "" && $latency - $early >= $lead && [sink_count $net] < $limit} {
+        set chosen $net
+        break
+      }
+      if {![regexp {^sg13g2_buf} [[$driver_inst getMaster] getName]]} {
+        break
+      }
+      set net [[$driver_inst findITerm A] getNet]
+    }
+    if {$chosen eq "NULL"} {
+      note "no net of $clock lies $lead ns ahead of [$inst getName] with room for a buffer, so it keeps its leaf"
+      continue
+    }
+    set name [$inst getName]_clock_lead
+    set lead_buffer [odb::dbInst_create $block $master [regsub -all {[^A-Za-z0-9_]} $name _]]
+    set lead_net [odb::dbNet_create $block [$lead_buffer getName]_net]
+    set source [$chosen getFirstOutput]
+    if {$source ne "NULL"} {
+      set box [[$source getInst] getBBox]
+    } else {
+      set box [[lindex [$chosen getBTerms] 0] getBBox]
+    }
+    $lead_buffer setLocation [$box xCenter] [$box yCenter]
+    $lead_buffer setPlacementStatus PLACED
+    [$lead_buffer findITerm A] connect $chosen
+    [$lead_buffer findITerm X] connect $lead_net
+    set leaf [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $lead_net
+    $lead_buffer setDoNotTouch 1
+    drop_idle_buffers $leaf
+    estimate_parasitics -placement
+    note [format "%s: clock from %s, latency %.3f ns in place of %.3f ns" [$inst getName] [$chosen getName] \
+      [pin_latency $clock $pin $corner] $latency]
+  }
+}

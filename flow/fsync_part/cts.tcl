@@ -12,10 +12,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 keep_clock_gates
 
-# Buffer every port that switches, then repair slew and load and legalize
+# Buffer the outputs and the scan inputs, which the chains joined after
+# the first placement, then repair slew and load and legalize
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+share_macro_ties $max_fanout $tie_span
 join_regions
 detailed_placement
 note "placement legalized"
@@ -26,6 +28,12 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_trees cts_built clk_core {clk_d2 clk_d4} slow
+
+# Clock the SRAMs ahead of the registers beside their pins. Their inputs
+# need up to 1.01 ns of hold at the slow corner, which delay cells on every
+# write bit would otherwise pay, and their write side has setup to spare.
+# Skew is counted at flops, so the SRAMs' earlier edge costs none of it.
+lead_macro_clocks clk_core slow $macro_clock_lead $macro_clock_buffer $max_fanout
 
 # Delay the earlier trees at their pins to the latest one
 balance_trees $clock_pins slow $balance_buffer $balance_tolerance
@@ -39,8 +47,8 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, and hold with margin at both corners
-repair_timing -setup -hold -hold_margin $hold_margin
+# Repair the paths that fail setup, and hold with margin at both corners
+repair_timing -setup -hold -few_cells -hold_margin $hold_margin -hold_missed_only
 join_regions
 detailed_placement
 check_placement -verbose

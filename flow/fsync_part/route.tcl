@@ -30,7 +30,7 @@ note "global route done without overflow"
 estimate_parasitics -global_routing
 report_stage_timing route_global
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -few_cells -hold_margin $hold_margin -hold_missed_only
 join_regions
 detailed_placement
 global_route -end_incremental
@@ -45,6 +45,11 @@ note "antennas repaired"
 
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Check hold on extracted wires. The estimates read long nets up to 60 ps
+# slower than extraction, which the margin of the repairs above leaves to
+# this step rather than padding every scan hop.
+tool_step routed_hold
 note "detailed route left [count_violations $report_dir/route_drc.rpt] violations"
 note "[check_antennas -report_file $report_dir/route_antennas.rpt] antenna violations"
 finish_stage route

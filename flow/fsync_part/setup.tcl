@@ -64,11 +64,18 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set balance_buffer sg13g2_buf_2
 set balance_tolerance 0.04
+set macro_clock_lead 0.8
+set macro_clock_buffer sg13g2_buf_8
 
 # Timing repair
 
+set max_fanout 8
+set fanout_buffer sg13g2_buf_4
+set tie_span 60.0
+
 set timing_corners {slow fast}
-set hold_margin 0.1
+set hold_margin 0.05
+set routed_hold_margin 0.03
 
 # Placement and scan
 
