@@ -32,6 +32,9 @@ module fsync_part
   logic [7:0]         threshold;
   logic [3:0]         dc_shift;
   logic [TS_BITS-1:0] ts_preset;
+  logic               config_change;
+  logic               config_clk;
+  logic               preset_clk;
 
   logic                   rd_valid;
   logic [8:0]             rd_address;
@@ -81,7 +84,18 @@ module fsync_part
   );
 
   // register the configuration
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Every gate also opens during reset, because a simulator applies an
+  // asynchronous reset only at its edge, and a reset low from the start has none.
+  assign config_change = {cfg_enable, cfg_threshold, cfg_dc_shift} != {enable, threshold, dc_shift};
+
+  fsync_clock_gate u_config_gate (
+    .clk(clk_core),
+    .enable(!rst_n || config_change),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       threshold <= THRESHOLD_DEFAULT;
@@ -94,8 +108,15 @@ module fsync_part
   end
 
   // The preset register has no reset, because the timestamp loads it
-  // throughout the reset.
-  always_ff @(posedge clk_core) begin
+  // throughout the reset. It is clocked only in reset, the one time it is read.
+  fsync_clock_gate u_preset_gate (
+    .clk(clk_core),
+    .enable(!rst_n),
+    .test_enable(scan_en),
+    .gated_clk(preset_clk)
+  );
+
+  always_ff @(posedge preset_clk) begin
     ts_preset <= cfg_ts_preset;
   end
 
