@@ -4,6 +4,7 @@ module fsync_correlator
 (
   input  logic                   clk_core,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   word_valid,
   input  logic [WORD_BITS-1:0]   word,
@@ -25,6 +26,7 @@ module fsync_correlator
 
   localparam int TAG_BITS = STREAM_BITS + 3 + 1;
   localparam int LAST_STAGE = 5;
+  localparam int SCORE_STAGE = LAST_STAGE + 1;
 
   // Both templates agree on 18 positions and are opposite on the other six,
   // so C0 = S + D and C1 = S - D. The larger of the two is S + |D|, and
@@ -112,21 +114,51 @@ module fsync_correlator
   logic                          result_variant [3:LAST_STAGE];
   logic [PEAK_C_BITS-1:0]        result_c [3:LAST_STAGE];
   logic [ENERGY_BITS-1:0]        result_energy [3:LAST_STAGE];
-  logic                          valid [1:LAST_STAGE];
+  logic [LAST_STAGE:1]           valid;
   logic [TAG_BITS-1:0]           tag [1:LAST_STAGE];
 
-  // Sum the terms and the squares
+  // gated clocks, by stage
+  logic [LAST_STAGE:0]           occupied;
+  logic [SCORE_STAGE:1]          stage_clk;
+  logic                          threshold_clk;
+
+  // Clock each stage only when the stage before holds a word
+  // Every gate also opens during reset, because a simulator applies an
+  // asynchronous reset only at its edge, and a reset low from the start has none.
+  assign occupied = {valid, word_valid};
+
+  for (genvar k = 1; k <= SCORE_STAGE; k++) begin : g_stage_gate
+    fsync_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(!rst_n || occupied[k-1]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[k])
+    );
+  end
+
+  // Carry valid
   always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[LAST_STAGE-1:1], word_valid};
+    end
+  end
+
+  // Sum the terms and the squares
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       shared_sum <= '0;
       differ_sum <= '0;
       energy_half[0] <= '0;
       energy_half[1] <= '0;
+      tag[1] <= '0;
     end else begin
       shared_sum <= correlate(SHARED, word);
       differ_sum <= DIFFER_BITS'(correlate(DIFFER, word));
       energy_half[0] <= half_energy(0, word);
       energy_half[1] <= half_energy(1, word);
+      tag[1] <= {word_warm, word_phase, word_stream};
     end
   end
 
@@ -134,77 +166,77 @@ module fsync_correlator
   assign differ_magnitude = (DIFFER_BITS-1)'(differ_sum[DIFFER_BITS-1] ? -differ_sum : differ_sum);
   assign best_sum = shared_sum + CORR_BITS'({1'b0, differ_magnitude});
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       positive <= 1'b0;
       correlation <= '0;
       variant <= 1'b0;
       energy <= '0;
+      tag[2] <= '0;
     end else begin
       positive <= best_sum > 0;
       correlation <= best_sum[PEAK_C_BITS-1:0];
       variant <= differ_sum[DIFFER_BITS-1];
       energy <= ENERGY_BITS'(energy_half[0]) + ENERGY_BITS'(energy_half[1]);
+      tag[2] <= tag[1];
     end
   end
 
   // Compare with the threshold
   // The threshold is registered here, next to its multiplier, so that the
   // wire from the partition edge stays out of the compare path. It is
-  // quasi-static.
+  // quasi-static, and its gate opens only when the copy differs.
   assign square_c = correlation * correlation;
   assign weighted_energy = threshold * energy;
   assign pass = positive && {square_c, 3'b000} > weighted_energy;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  fsync_clock_gate u_threshold_gate (
+    .clk(clk_core),
+    .enable(!rst_n || cfg_threshold != threshold),
+    .test_enable(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
+    end else begin
+      threshold <= cfg_threshold;
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       result_pass[3] <= 1'b0;
       result_variant[3] <= 1'b0;
       result_c[3] <= '0;
       result_energy[3] <= '0;
+      tag[3] <= '0;
     end else begin
-      threshold <= cfg_threshold;
       result_pass[3] <= pass;
       result_variant[3] <= pass && variant;
       result_c[3] <= pass ? correlation : '0;
       result_energy[3] <= energy;
+      tag[3] <= tag[2];
     end
   end
 
   // Delay the result
   // The score is ready three cycles before its fixed latency ends. The wait
   // is placed here, where the pipeline is narrowest.
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 4; k <= LAST_STAGE; k++) begin
+  for (genvar k = 4; k <= LAST_STAGE; k++) begin : g_delay
+    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
         result_pass[k] <= 1'b0;
         result_variant[k] <= 1'b0;
         result_c[k] <= '0;
         result_energy[k] <= '0;
-      end
-    end else begin
-      for (int k = 4; k <= LAST_STAGE; k++) begin
+        tag[k] <= '0;
+      end else begin
         result_pass[k] <= result_pass[k-1];
         result_variant[k] <= result_variant[k-1];
         result_c[k] <= result_c[k-1];
         result_energy[k] <= result_energy[k-1];
-      end
-    end
-  end
-
-  // Carry valid and tag
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 1; k <= LAST_STAGE; k++) begin
-        valid[k] <= 1'b0;
-        tag[k] <= '0;
-      end
-    end else begin
-      valid[1] <= word_valid;
-      tag[1] <= {word_warm, word_phase, word_stream};
-      for (int k = 2; k <= LAST_STAGE; k++) begin
-        valid[k] <= valid[k-1];
         tag[k] <= tag[k-1];
       end
     end
@@ -214,6 +246,13 @@ module fsync_correlator
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       score_valid <= 1'b0;
+    end else begin
+      score_valid <= valid[LAST_STAGE];
+    end
+  end
+
+  always_ff @(posedge stage_clk[SCORE_STAGE] or negedge rst_n) begin
+    if (!rst_n) begin
       score_stream <= '0;
       score_phase <= '0;
       score_warm <= 1'b0;
@@ -222,7 +261,6 @@ module fsync_correlator
       score_c <= '0;
       score_energy <= '0;
     end else begin
-      score_valid <= valid[LAST_STAGE];
       {score_warm, score_phase, score_stream} <= tag[LAST_STAGE];
       score_pass <= result_pass[LAST_STAGE];
       score_variant <= result_variant[LAST_STAGE];

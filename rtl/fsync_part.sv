@@ -165,6 +165,7 @@ module fsync_part
   fsync_correlator u_correlator (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_valid(word_valid),
     .word(word),
     .word_stream(word_stream),
