@@ -54,6 +54,8 @@ module fsync_history
 
   logic [WORD_BITS-1:0]         read_data;
   logic [WORD_BITS-1:0]         capture;
+  logic                         read_valid;
+  logic                         capture_clk;
   logic                         chunk_read;
   logic                         word_clk;
 
@@ -99,13 +101,29 @@ module fsync_history
     if (!rst_n) begin
       pin_enable <= '0;
       pin_write <= '0;
-      for (int i = 0; i < SRAMS; i++) begin
-        pin_address[i] <= '0;
-      end
     end else begin
       pin_enable <= {SRAMS{next_enable}};
       pin_write <= {SRAMS{next_write}};
-      for (int i = 0; i < SRAMS; i++) begin
+    end
+  end
+
+  // Hold each address between commands, with a gate beside its SRAM
+  // Every gate also opens during reset, because a simulator applies an
+  // asynchronous reset only at its edge, and a reset low from the start has none.
+  for (genvar i = 0; i < SRAMS; i++) begin : g_address
+    logic address_clk;
+
+    fsync_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(!rst_n || next_enable),
+      .test_enable(scan_en),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_address[i] <= '0;
+      end else begin
         pin_address[i] <= next_address;
       end
     end
@@ -118,8 +136,6 @@ module fsync_history
   assign new_word = {capture[KEPT_BITS-1:0] & {KEPT_BITS{!sample_fresh}}, sample_symbol};
 
   // Load the word and its tags
-  // Every gate also opens during reset, because a simulator applies an
-  // asynchronous reset only at its edge, and a reset low from the start has none.
   fsync_clock_gate u_word_gate (
     .clk(clk_core),
     .enable(!rst_n || load_word),
@@ -169,8 +185,23 @@ module fsync_history
     .read_data(read_data[143:128])
   );
 
-  // Capture the read data
+  // Capture the read data in the cycle after each read
   always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= pin_enable[0] && !pin_write[0];
+    end
+  end
+
+  fsync_clock_gate u_capture_gate (
+    .clk(clk_core),
+    .enable(!rst_n || read_valid),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else begin
