@@ -47,6 +47,7 @@ module fsync_peak
   logic                   best_variant [INDEXES];
   logic [TS_BITS-1:0]     best_ts [INDEXES];
   logic [STREAMS-1:0]     best_write;
+  logic [STREAMS-1:0]     count_write;
 
   logic                   first_valid;
   logic [STREAM_BITS-1:0] first_stream;
@@ -73,6 +74,9 @@ module fsync_peak
   logic [ENERGY_BITS-1:0]  second_best_e;
   logic [PRODUCT_BITS-1:0] second_new_product;
   logic [PRODUCT_BITS-1:0] second_best_product;
+
+  logic first_clk;
+  logic second_clk;
 
   logic [COUNT_BITS-1:0] count;
   logic active;
@@ -102,10 +106,37 @@ module fsync_peak
     end
   end
 
-  // read the best score and square both
+  // carry the valid flags
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid <= score_valid;
+      second_valid <= first_valid;
+    end
+  end
+
+  // clock each stage only when the stage before holds a score
+  // Every gate also opens during reset, because a simulator applies an
+  // asynchronous reset only at its edge, and a reset low from the start has none.
+  fsync_clock_gate u_first_gate (
+    .clk(clk_core),
+    .enable(!rst_n || score_valid),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  fsync_clock_gate u_second_gate (
+    .clk(clk_core),
+    .enable(!rst_n || first_valid),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  // read the best score and square both
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_stream <= '0;
       first_phase <= '0;
       first_variant <= 1'b0;
@@ -118,7 +149,6 @@ module fsync_peak
       first_best_e <= '0;
       first_best_square <= '0;
     end else begin
-      first_valid <= score_valid;
       first_stream <= score_stream;
       first_phase <= score_phase;
       first_variant <= score_variant;
@@ -134,9 +164,8 @@ module fsync_peak
   end
 
   // cross-multiply the scores
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_valid <= 1'b0;
       second_stream <= '0;
       second_phase <= '0;
       second_variant <= 1'b0;
@@ -149,7 +178,6 @@ module fsync_peak
       second_new_product <= '0;
       second_best_product <= '0;
     end else begin
-      second_valid <= first_valid;
       second_stream <= first_stream;
       second_phase <= first_phase;
       second_variant <= first_variant;
@@ -176,14 +204,24 @@ module fsync_peak
   assign decision_valid = second_valid;
   assign decision_stream = second_stream;
 
-  // update the window counts
+  // update the window counts, each on its own stream's decisions
   for (genvar index = 0; index < STREAMS; index++) begin : g_count
+    logic count_clk;
     logic [COUNT_BITS-1:0] samples;
 
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    assign count_write[index] = (open_window || join_window) && second_stream == STREAM_BITS'(index);
+
+    fsync_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(!rst_n || count_write[index]),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         samples <= '0;
-      end else if ((open_window || join_window) && second_stream == STREAM_BITS'(index)) begin
+      end else begin
         samples <= close_window ? '0 : count + 1'b1;
       end
     end
@@ -199,8 +237,6 @@ module fsync_peak
   end
 
   // clock each stream's best sample only when it is replaced
-  // Every gate also opens during reset, because a simulator applies an
-  // asynchronous reset only at its edge, and a reset low from the start has none.
   for (genvar index = 0; index < STREAMS; index++) begin : g_best
     logic best_clk;
     logic [BEST_BITS-1:0] kept;
