@@ -75,6 +75,7 @@ module fsync_peak_table
 
   logic [INDEX_BITS-1:0]   queue [ENTRIES];
   logic [POINTER_BITS-1:0] queue_tail;
+  logic                    queue_clk;
   logic [POINTER_BITS-1:0] release_pointer;
   logic                    release_entry;
   logic [INDEX_BITS-1:0]   release_index;
@@ -127,44 +128,67 @@ module fsync_peak_table
   assign first_chunk = chunk_valid && stage[pending_index] == WAIT_FIRST;
   assign second_chunk = chunk_valid && stage[pending_index] == WAIT_SECOND;
 
-  // keep the entry states
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= '0;
-      for (int index = 0; index < ENTRIES; index++) begin
-        stage[index] <= WAIT_FIRST;
-        writes[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (busy[index] && score_valid && writes[index] != SECOND_CHUNK_WRITES
-            && score_stream == entry_stream[index] && score_phase == entry_phase[index]) begin
-          writes[index] <= writes[index] + 1'b1;
+  // keep the entry states, each clocked only when it changes
+  // Every gate also opens during reset, because a simulator applies an
+  // asynchronous reset only at its edge, and a reset low from the start has none.
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_state
+    logic state_clk;
+    logic counted;
+    logic claimed;
+    logic chunk_taken;
+    logic released;
+    logic entry_busy;
+    stage_t entry_stage;
+    logic [WRITE_BITS-1:0] entry_writes;
+
+    assign counted = busy[index] && score_valid && writes[index] != SECOND_CHUNK_WRITES
+                  && score_stream == entry_stream[index] && score_phase == entry_phase[index];
+    assign claimed = claim && free_index == INDEX_BITS'(index);
+    assign chunk_taken = chunk_valid && pending_index == INDEX_BITS'(index);
+    assign released = release_entry && release_index == INDEX_BITS'(index);
+
+    fsync_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(!rst_n || counted || claimed || chunk_taken || released),
+      .test_enable(scan_en),
+      .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_busy <= 1'b0;
+        entry_stage <= WAIT_FIRST;
+        entry_writes <= '0;
+      end else begin
+        if (counted) begin
+          entry_writes <= entry_writes + 1'b1;
+        end
+
+        if (claimed) begin
+          entry_busy <= 1'b1;
+          entry_stage <= WAIT_FIRST;
+          entry_writes <= '0;
+        end
+
+        if (chunk_taken && entry_stage == WAIT_FIRST) begin
+          entry_stage <= WAIT_SECOND;
+        end
+        if (chunk_taken && entry_stage == WAIT_SECOND) begin
+          entry_stage <= QUEUED;
+        end
+
+        if (released) begin
+          entry_busy <= 1'b0;
         end
       end
-
-      if (claim) begin
-        busy[free_index] <= 1'b1;
-        stage[free_index] <= WAIT_FIRST;
-        writes[free_index] <= '0;
-      end
-
-      if (first_chunk) begin
-        stage[pending_index] <= WAIT_SECOND;
-      end
-      if (second_chunk) begin
-        stage[pending_index] <= QUEUED;
-      end
-
-      if (release_entry) begin
-        busy[release_index] <= 1'b0;
-      end
     end
+
+    assign busy[index] = entry_busy;
+    assign stage[index] = entry_stage;
+    assign writes[index] = entry_writes;
   end
 
   // gate each entry's hit fields and chunks
-  // Every gate also opens during reset, because a simulator applies an
-  // asynchronous reset only at its edge, and a reset low from the start has none.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic hit_clk;
     logic first_clk;
@@ -279,21 +303,30 @@ module fsync_peak_table
   end
 
   // queue entries in the order of their second chunks
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  fsync_clock_gate u_queue_gate (
+    .clk(clk_core),
+    .enable(!rst_n || second_chunk),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_tail <= '0;
-      release_pointer <= '0;
       for (int index = 0; index < ENTRIES; index++) begin
         queue[index] <= '0;
       end
     end else begin
-      if (second_chunk) begin
-        queue[queue_tail[INDEX_BITS-1:0]] <= pending_index;
-        queue_tail <= queue_tail + 1'b1;
-      end
-      if (release_entry) begin
-        release_pointer <= release_pointer + 1'b1;
-      end
+      queue[queue_tail[INDEX_BITS-1:0]] <= pending_index;
+      queue_tail <= queue_tail + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      release_pointer <= '0;
+    end else if (release_entry) begin
+      release_pointer <= release_pointer + 1'b1;
     end
   end
 
