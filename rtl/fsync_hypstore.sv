@@ -41,6 +41,7 @@ module fsync_hypstore
   logic [63:0]        pin_write_data;
   logic               late_half;
   logic [63:0]        read_data;
+  logic               record_clk;
 
   // select the word of the partition being served
   logic               accepted;
@@ -207,19 +208,30 @@ module fsync_hypstore
     .read_data(read_data)
   );
 
-  // Capture the SRAM output at every clk_d2 edge with nothing in front. The output holds
-  // between reads, so the word stays put while the decoder stalls.
+  // Capture the SRAM output with nothing in front, clocked only at the clk_d2 edge that
+  // ends a read, so that the word stays put while the decoder stalls.
   always_ff @(posedge clk_d2 or negedge rst_n) begin
     if (!rst_n) begin
-      rec_data <= '0;
       rec_valid <= 1'b0;
+    end else begin
+      rec_valid <= read_in_flight || (rec_valid && !rec_ready);
+    end
+  end
+
+  fsync_clock_gate u_record_gate (
+    .clk(clk_d2),
+    .enable(!rst_n || read_in_flight),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= '0;
       rec_last <= 1'b0;
     end else begin
       rec_data <= read_data;
-      rec_valid <= read_in_flight || (rec_valid && !rec_ready);
-      if (read_in_flight) begin
-        rec_last <= last_in_flight;
-      end
+      rec_last <= last_in_flight;
     end
   end
 
