@@ -29,6 +29,7 @@ module fsync_egress
 
   logic [63:0] read_data;
   logic [63:0] captured;
+  logic        capture_clk;
 
   logic push;
   logic stored;
@@ -127,8 +128,15 @@ module fsync_egress
     .read_data(read_data)
   );
 
-  // capture the SRAM output at every clk_d2 edge with nothing in front
-  always_ff @(posedge clk_d2 or negedge rst_n) begin
+  // capture the SRAM output with nothing in front, at the clk_d2 edge that ends a read
+  fsync_clock_gate u_capture_gate (
+    .clk(clk_d2),
+    .enable(!rst_n || read_in_flight),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
     end else begin
