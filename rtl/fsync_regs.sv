@@ -244,17 +244,10 @@ module fsync_regs
 
   // The holding register has no reset, because presetn in the middle of a
   // round trip would change it while clk_core samples it.
-  logic holding_clk;
-
-  fsync_clock_gate u_holding_gate (
-    .clk(clk_regs),
-    .enable(config_start),
-    .test_enable(scan_en),
-    .gated_clk(holding_clk)
-  );
-
-  always_ff @(posedge holding_clk) begin
-    holding <= bank;
+  always_ff @(posedge clk_regs) begin
+    if (config_start) begin
+      holding <= bank;
+    end
   end
 
   // check the holding register across each round trip
