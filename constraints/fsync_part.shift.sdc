@@ -33,8 +33,12 @@ set_false_path -hold -from [get_ports rst_core_n]
 # Tester ports
 # Every data port is driven and strobed a quarter of the shift period from the root edge.
 set shift_outside [at_mean_arrival clk_core]
-set shift_inputs [get_ports {scan_in[*] cfg_enable cfg_threshold[*] cfg_dc_shift[*] cfg_ts_preset[*] hyp_ready smp_data[*] smp_valid smp_first}]
+set shift_inputs [get_ports {scan_in[*] cfg_enable cfg_threshold[*] cfg_dc_shift[*] cfg_ts_preset[*] hyp_ready}]
 set_input_delay {*}$shift_outside -max 10.0 $shift_inputs
 set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
+# The sample inputs keep the margin of functional mode for the top's trunk.
+set sample_inputs [get_ports {smp_data[*] smp_valid smp_first}]
+set_input_delay {*}$shift_outside -max 10.0 $sample_inputs
+set_input_delay {*}$shift_outside -min -0.15 $sample_inputs
 set_output_delay {*}$shift_outside -max 10.0 [all_outputs]
 set_output_delay {*}$shift_outside -min 0.0 [all_outputs]
