@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -18,7 +18,7 @@ file delete $report_dir/route_congestion.rpt
 global_route -critical_nets_percentage $critical_nets -congestion_iterations $congestion_rounds \
   -congestion_report_file $report_dir/route_congestion.rpt -guide_file $out_dir/route.guide
 write_def $out_dir/route_global.def
-write_adjustments $out_dir/route.adjustments $layer_adjustments
+write_adjustments $out_dir/route.adjustments $route_layer_adjustments
 set overflow [count_violations $report_dir/route_congestion.rpt]
 if {$overflow > 0} {
   fail "global route left $overflow gcell edges over their tracks, see $report_dir/route_congestion.rpt"
