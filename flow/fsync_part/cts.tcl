@@ -29,12 +29,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_trees cts_built clk_core {clk_d2 clk_d4} slow
 
-# Clock the SRAMs ahead of the registers beside their pins. Their inputs
-# need up to 1.01 ns of hold at the slow corner, which delay cells on every
-# write bit would otherwise pay, and their write side has setup to spare.
-# Skew is counted at flops, so the SRAMs' earlier edge costs none of it.
-lead_macro_clocks clk_core slow $macro_clock_lead $macro_clock_buffer $max_fanout
-
 # Delay the earlier trees at their pins to the latest one
 balance_trees $clock_pins slow $balance_buffer $balance_tolerance
 join_regions

@@ -69,8 +69,6 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set balance_buffer sg13g2_buf_2
 set balance_tolerance 0.04
-set macro_clock_lead 0.8
-set macro_clock_buffer sg13g2_buf_8
 
 # Timing repair
 
