@@ -35,6 +35,11 @@ lef = "build/flow/fsync_part/fsync_part.lef"
 gds = "build/flow/fsync_part/final.gds"
 lib = { slow = "build/flow/fsync_part/fsync_part_slow.lib", typical = "build/flow/fsync_part/fsync_part_typ.lib", fast = "build/flow/fsync_part/fsync_part_fast.lib" }
 
+# whole-design power at the slow corner on the bench workload, 10% below release 1.0's 59.08 mW
+[[goal]]
+figure = "power_mw"
+max = 53.2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fsync_top.func.sdc"]
