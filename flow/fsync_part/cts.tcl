@@ -18,6 +18,32 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 share_macro_ties $max_fanout $tie_span
+
+# Move each sample input's buffer beside its pin and keep it there. The top
+# wires the sample ports straight to these pins, so the SoC drives the pin
+# and this short wire alone, and the placer had pulled the buffers up to
+# 200 um in towards the capture registers.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match smp_* [$bterm getName]] || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setDoNotTouch 1
+  incr kept
+}
+note "$kept sample input buffers moved beside their pins and kept"
+
 join_regions
 detailed_placement
 note "placement legalized"

@@ -49,11 +49,11 @@ set strap_topmetal1 {width 4.0 pitch 40.32 offset 8.16}
 set signal_layers Metal2-Metal5
 set top_routing_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# The global route keeps a little less of the vertical layers in hand than
-# placement does. The via stacks under the TopMetal1 straps take vertical
-# tracks, and with the placement's adjustments single gcell edges there
-# came out one track over, with free tracks left.
-set route_layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.1 Metal5 0.15}
+# The global route keeps a little less of Metal2 to Metal4 in hand than
+# placement does. The via stacks under the TopMetal1 straps take tracks,
+# and with the placement's adjustments single gcell edges there came out
+# one track over, with free tracks left.
+set route_layer_adjustments {Metal2 0.45 Metal3 0.45 Metal4 0.1 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64
