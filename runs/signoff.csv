@@ -1,29 +1,29 @@
 name,figure,value
 fsync_part,bench_stream_ksps,400.026
-fsync_part,cell_area_um2,740722
+fsync_part,cell_area_um2,740698
 fsync_part,core_area_um2,2.09252e+06
 fsync_part,die_area_um2,2.12088e+06
 fsync_part,excepted_endpoints,15556
 fsync_part,exceptions,6
-fsync_part,hold_slack_ns,0.018859
+fsync_part,hold_slack_ns,0.009574
 fsync_part,max_delays_ns,40
 fsync_part,period_ns,8.68
-fsync_part,power_mw,10.2271
-fsync_part,setup_slack_ns,0.827083
+fsync_part,power_mw,10.2274
+fsync_part,setup_slack_ns,0.865643
 fsync_part,synth_cells,22227
 fsync_part,timed_endpoints,46466
-fsync_part,wire_length_um,2.35085e+06
+fsync_part,wire_length_um,2.35111e+06
 fsync_top,bench_stream_ksps,400.026
-fsync_top,cell_area_um2,232027
+fsync_top,cell_area_um2,234161
 fsync_top,core_area_um2,1.43367e+06
 fsync_top,die_area_um2,1.04046e+07
-fsync_top,excepted_endpoints,5304
+fsync_top,excepted_endpoints,5332
 fsync_top,exceptions,17
-fsync_top,hold_slack_ns,0.096448
+fsync_top,hold_slack_ns,0.108069
 fsync_top,max_delays_ns,86.04
 fsync_top,period_ns,8.68
-fsync_top,power_mw,44.7549
-fsync_top,setup_slack_ns,1.28643
+fsync_top,power_mw,44.7181
+fsync_top,setup_slack_ns,1.21816
 fsync_top,synth_cells,7576
 fsync_top,timed_endpoints,13077
-fsync_top,wire_length_um,1.18118e+06
+fsync_top,wire_length_um,1.17983e+06
