@@ -169,3 +169,33 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`view_readback`
+   * - power of release 1.0 by cell group, from the release run
+     - both
+     - sign-off (release run read again)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_release_1_0`
+   * - the clock gate cell, its bar and its views, on the release run
+     - both
+     - sign-off (release run read again)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock_gate_cell`
+   * - release 1.1 sign-off at bdaf23f: samples wired straight, ports buffered, clock gating for power (top FAIL on gate-level runs from one start state)
+     - both
+     - sign-off
+     - 1.218 (top), 0.866 (partition)
+     - 0
+     - 0.108 (top), 0.010 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 234,161 (top cells), 740,698 (partition cells)
+     - :doc:`release_1_1`
