@@ -63,33 +63,60 @@ Measured figures
 ----------------
 
 The table sets the budgets beside flat timing of the routed top over the
-four partitions in functional mode, from the release run at commit 7442fee
-(R in the last column). The figures are defined in the specification,
-section Insertion and skew across the hierarchy. Insertion is that of the
-latest flop of any clock in the group, and crossing skew is the larger in
-size of the two directions. All figures are in ns.
+four partitions in functional mode, from the release 1.1 run at commit
+``bdaf23f`` (R in the last column). The figures are defined in the
+specification, section Insertion and skew across the hierarchy. Insertion
+is that of the latest flop of any clock in the group, and crossing skew is
+the larger in size of the two directions. All figures are in ns.
 
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 group       corner insertion      skew     skew   skew   skew pclk     crossing crossing run
                                   clk_core clk_d2 clk_d4 (insertion)   clk_d2   clk_d4
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 budget             4.5, limit 5.1 0.6      0.6    0.6    0.6           0.6      0.6
-u_part0     slow   3.953          0.221    0.012  0.119  none          0.111    0.118    R
-u_part0     fast   1.736          0.131    0.017  0.046  none          0.066    0.064    R
-u_part1     slow   3.960          0.221    0.012  0.119  none          0.100    0.113    R
-u_part1     fast   1.740          0.131    0.017  0.046  none          0.056    0.059    R
-u_part2     slow   3.931          0.221    0.012  0.119  none          0.052    0.083    R
-u_part2     fast   1.730          0.131    0.017  0.046  none          0.054    0.040    R
-u_part3     slow   3.927          0.221    0.012  0.119  none          0.052    0.078    R
-u_part3     fast   1.731          0.131    0.017  0.046  none          0.053    0.036    R
-top         slow   3.939          0.230    0.113  none   0.059 (2.059) 0.251    none     R
-top         fast   1.687          0.099    0.073  none   0.025 (0.886) 0.135    none     R
-whole die   slow   3.960          0.258    0.113  0.150  0.059 (2.059) 0.251    0.118    R
-whole die   fast   1.740          0.186    0.093  0.068  0.025 (0.886) 0.135    0.064    R
+u_part0     slow   4.037          0.268    0.011  0.175  none          0.216    0.246    R
+u_part0     fast   1.770          0.145    0.009  0.065  none          0.103    0.141    R
+u_part1     slow   4.045          0.268    0.011  0.175  none          0.212    0.247    R
+u_part1     fast   1.775          0.145    0.009  0.065  none          0.099    0.141    R
+u_part2     slow   4.025          0.268    0.011  0.175  none          0.204    0.196    R
+u_part2     fast   1.761          0.145    0.009  0.065  none          0.093    0.108    R
+u_part3     slow   4.018          0.268    0.011  0.175  none          0.194    0.190    R
+u_part3     fast   1.756          0.145    0.009  0.065  none          0.087    0.104    R
+top         slow   4.015          0.207    0.117  none   0.050 (2.050) 0.298    none     R
+top         fast   1.732          0.092    0.074  none   0.035 (0.892) 0.164    none     R
+whole die   slow   4.045          0.311    0.124  0.200  0.050 (2.050) 0.298    0.247    R
+whole die   fast   1.775          0.172    0.074  0.082  0.035 (0.892) 0.164    0.141    R
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 
 The partitions have no pclk registers and the top has no clk_d4 registers,
 so those entries read none. The insertion of pclk, in parentheses, counts
-from its own pin. The skew and crossing checks of the release run passed,
-and the Crossing table, section Crossings, gives the slack of every
+from its own pin. The skew and crossing checks of the release 1.1 run
+passed, and the Crossing table, section Crossings, gives the slack of every
 crossing.
+
+The top's own trees, as its layout flow reports them after the clock tree
+stage of the same run (latency from the root pin, in ns):
+
+============== ===== ====== ======== ======== ====== ========= =========
+clock          sinks corner min      mean     max    skew      SRAM pins
+============== ===== ====== ======== ======== ====== ========= =========
+clk_core       13    slow   3.501    3.512    3.525  0.023
+clk_core gated 72    slow   3.551    3.582    3.600  0.049     3.409
+clk_d2         1,646 slow   3.606    3.663    3.691  0.085
+pclk           361   slow   1.835    1.848    1.879  0.044
+clk_core       13    fast   1.513    1.517    1.522  0.009
+clk_core gated 72    fast   1.535    1.548    1.597  0.062     1.477
+clk_d2         1,646 fast   1.566    1.600    1.622  0.055
+pclk           361   fast   0.807    0.818    0.834  0.027
+============== ===== ====== ======== ======== ====== ========= =========
+
+At that stage the worst skew between the top's gated clk_core sinks and its
+clk_d2 sinks is 0.284 ns from clk_core to clk_d2 and -0.290 ns the other
+way, at the slow corner.
+
+The partition's SRAMs take clk_core from the leaves of its tree, like the
+registers beside their pins. A branch that clocked them 0.8 ns early was
+tried for release 1.1 and taken back, because flat timing counts the SRAM
+clock pins in the clk_core skew of the partition and read 1.010 ns. Their
+input hold is met by delay cells, and their clock pins take 0.12 ns of hold
+uncertainty.

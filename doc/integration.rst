@@ -5,14 +5,14 @@ Ratlam-FSYNC is a hard block of 3,950.40 x 2,633.82 um (10.40 mm2) that you
 place beside the channelizer. Four copies of the partition stand in a row
 along its south edge, ``u_part0`` in the west, below a band that holds the
 clock generator, the decoder, the register file and the three top SRAMs.
-The layout figures below come from the release run at commit ``7442fee``
-(run record "Release sign-off run").
+The layout figures below come from the release 1.1 run at commit
+``bdaf23f`` (run record "Release 1.1 sign-off run").
 
 Pins
 ----
 
-The table gives the pin centres in the routed top of the release run, x from
-the west edge and y from the south edge. Every pin is 0.20 x 0.72 um, at a
+The table gives the pin centres in the routed top of the release 1.1 run, x
+from the west edge and y from the south edge. Every pin is 0.20 x 0.72 um, at a
 pitch of 2.88 um within a group (2.94 um on the west edge). Sample groups
 run ``first``, ``valid`` and ``data[0]`` to ``data[7]`` from west to east.
 The other groups are not in bit order, and the APB and descriptor pins are
@@ -22,9 +22,9 @@ interleaved.
 edge  layer  ports                                         centres (um)
 ===== ====== ============================================= ======================
 west  Metal3 ``scan_in[7:0]``                              y 2,265.27 to 2,285.85
-west  Metal3 ``test_mode``, ``rst_n``                      y 2,347.59, 2,359.35
-west  Metal3 ``div_sync``, ``clk_core``                    y 2,371.11, 2,376.99
-west  Metal3 ``scan_en``, ``scan_out[7:0]``                y 2,400.51 to 2,441.67
+west  Metal3 ``test_mode``, ``rst_n``                      y 2,353.47, 2,365.23
+west  Metal3 ``div_sync``, ``clk_core``                    y 2,374.05, 2,382.87
+west  Metal3 ``scan_en``, ``scan_out[7:0]``                y 2,406.39 to 2,441.67
 south Metal4 ``smp0_first``, ``smp0_valid``, ``smp0_data`` x 488.40 to 514.32
 south Metal4 the same for ``smp1``                         x 1,470.96 to 1,496.88
 south Metal4 the same for ``smp2``                         x 2,453.52 to 2,479.44
@@ -32,22 +32,66 @@ south Metal4 the same for ``smp3``                         x 3,436.08 to 3,462.0
 north Metal4 ``apb_pwdata[31:28]``, not read               x 42.00 to 50.64
 north Metal4 ``presetn``, ``pclk``                         x 848.40, 851.28
 north Metal4 ``dsc_valid``, ``dsc_ready``, ``dsc_data``    x 854.16 to 1,266.00
-north Metal4 ``dsc_clk``                                   x 1,015.44
-north Metal4 every other ``apb_*``                         x 1,018.32 to 1,240.08
+north Metal4 ``dsc_clk``                                   x 1,006.80
+north Metal4 every other ``apb_*``                         x 1,018.32 to 1,237.20
 ===== ====== ============================================= ======================
+
+Pins on the west and north edges stand in other places than in release
+1.0, within the same groups, so take them from this table or from the LEF.
 
 The interface description gives the clock and budget of every port. Except
 at the descriptor port, a budget counts from the clock edge at the block's
 own registers (the mean arrival of that clock's tree), not from the pin.
-Sign-off drove every input with ``sg13g2_buf_4`` and loaded every output
-with 10 fF.
+The samples are captured only inside the partitions, so their budget counts
+from the clk_d4 arrival at the capture registers of their partition. Sign-off
+drove every input with ``sg13g2_buf_4`` and loaded every output with 10 fF.
 
-Each sample pin stands directly below its partition's pin, but hold repair
-put four or five delay cells and a buffer on every sample input in the band
-above the partitions. A sample port therefore carries 3.2 to 3.4 mm of wire
-and 0.36 to 0.74 pF at the slow corner (release run). Of the other ports,
-``test_mode`` carries 0.23 pF, ``scan_en`` 57 fF and ``rst_n`` 24 fF, and
-every other port less than 12 fF. Check your drivers against these loads.
+Input loads
+-----------
+
+Each sample port is wired straight to its partition's pin, which stands
+directly above it, on 20.3 um of Metal4 with no cell on the net. Every
+other input port meets one buffer beside its pin. The
+table gives the load that each input port puts on your driver at the slow
+corner, from sign-off's extraction in the release 1.1 run (``make
+port-loads``, which fails any port over 50 fF). A range covers the bits of
+a bus.
+
+================================================ ==============
+port                                             load (fF)
+================================================ ==============
+``clk_core``                                     31.5
+``pclk``                                         29.1
+``scan_en``                                      20.5
+``rst_n``                                        10.9
+``test_mode``                                    6.2
+``presetn``                                      4.8
+``dsc_ready``                                    4.6
+``div_sync``                                     4.3
+``scan_in[7:0]``                                 4.3 to 4.5
+``apb_paddr[11:0]``                              4.6 to 4.7
+``apb_psel``, ``apb_penable``, ``apb_pwrite``    4.7 to 4.8
+``apb_pwdata[27:0]``                             3.8 to 6.6
+``apb_pwdata[31:28]``                            none, not read
+================================================ ==============
+
+The sample ports load the same in all four groups:
+
+============================== =========
+sample port (N = 0 to 3)       load (fF)
+============================== =========
+``smpN_first``, ``smpN_valid`` 4.7
+``smpN_data[0]``               4.8
+``smpN_data[1]``               5.1
+``smpN_data[2]``               4.8
+``smpN_data[3]`` to ``[6]``    4.7
+``smpN_data[7]``               4.8
+============================== =========
+
+In release 1.0 a sample port loaded your driver with up to 744 fF and
+``test_mode`` with 250 fF. Inside the partition each sample input meets its
+own buffer about 4 um from the pin, and no hold cell stands on the sample
+path at either level.
 
 Keep-out and layers
 -------------------
@@ -55,7 +99,7 @@ Keep-out and layers
 The flow sets no keep-out ring around the block. Inside it, an area of
 250 x 250 um at the north-east corner (x from 3,700.40 um, y from
 2,383.82 um) is kept free on every layer for the SoC's process monitor, and
-the routed top of the release run has no cell or wire there.
+the routed top of the release 1.1 run has no cell or wire there.
 
 The partitions use Metal1 to TopMetal1. The top routes signals on Metal2 to
 TopMetal1 and lays power straps on TopMetal2, the top metal of the kit, over
@@ -74,15 +118,15 @@ drop in your grid up to them is not counted below.
 
 The static drop is held to 3% of each rail at the slow corner (1.08 V,
 125 C), shared as 1.0% for the top and 2.0% for each partition because the
-two drops add. In the release run the block drew 59.08 mW on the
+two drops add. In the release 1.1 run the block drew 44.72 mW on the
 testbench's workload at that corner and used about 4% of the limit.
 
 =========== ====== ================== ==================
 level       limit  VDD                VSS
 =========== ====== ================== ==================
-top         1.0%   0.096% (1.04 mV)   0.101% (1.09 mV)
-partition   2.0%   0.019% (0.21 mV)   0.017% (0.19 mV)
-block       3.0%   0.115%             0.118%
+top         1.0%   0.092% (0.99 mV)   0.095% (1.03 mV)
+partition   2.0%   0.016% (0.17 mV)   0.014% (0.16 mV)
+block       3.0%   0.108%             0.109%
 =========== ====== ================== ==================
 
 Clock and div_sync
@@ -94,20 +138,20 @@ note "Clock structure" describes.
 The interface budgets count from the mean arrival of each clock at the
 block's registers, which the SoC sees as a latency after the clock pin. The
 table gives that latency from flat timing of the routed top over the four
-partitions (release run, mean of early and late arrival over every register
-of the clock at both levels). At the pin, an input budget grows by the
-latency and an output budget shrinks by it. The ``div_sync`` budget of
-3.5 ns, for example, is 7.10 ns after the ``clk_core`` edge at the pin at the
-slow corner.
+partitions (release 1.1 run, mean of early and late arrival over every
+register of the clock at both levels). At the pin, an input budget grows by
+the latency and an output budget shrinks by it. The ``div_sync`` budget of
+3.5 ns, for example, is 7.04 ns after the ``clk_core`` edge at the pin at the
+slow corner, and the sample budget of 14 ns is 17.71 ns after it.
 
 =================== ============================= ========= =========
 clock               registers                     slow (ns) fast (ns)
 =================== ============================= ========= =========
-``clk_core``        root registers, ``div_sync``  3.599     1.527
-``clk_core``, gated scan ports                    3.600     1.569
-``clk_d4``          sample capture                3.651     1.600
-``pclk``            register file                 1.901     0.820
-``dsc_clk``         at its pin, early to late     4.21-4.69 1.70-1.91
+``clk_core``        root registers, ``div_sync``  3.541     1.500
+``clk_core``, gated scan ports                    3.587     1.546
+``clk_d4``          sample capture                3.710     1.627
+``pclk``            register file                 1.895     0.816
+``dsc_clk``         at its pin, early to late     4.27-4.76 1.72-1.93
 =================== ============================= ========= =========
 
 Send ``div_sync`` from the clock controller, synchronous to clk_core, with
@@ -175,7 +219,7 @@ Scan
 
 Scan chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
 ``u_part0`` to ``u_part3``, each ending on a lockup latch, and then through
-the top's segment to ``scan_out[i]``. In the release run a chain holds 951
+the top's segment to ``scan_out[i]``. In the release 1.1 run a chain holds 951
 or 952 flops in each partition and 260 or 261 at the top, 4,064 to 4,069 in
 all, none inverted, and the project's scan shift passed on all eight.
 
@@ -190,14 +234,14 @@ Antennas
 --------
 
 The flow puts a diode above every partition input and beside every top gate
-that a partition drives, 535 in the release run. The project's run of the
-kit's stricter antenna deck on the merged GDS found no ratio over 200 across
-the partition edge in the release run (worst 199.5). The run record
+that a partition drives, 497 in the release 1.1 run. The sample nets carry
+no cell, so they have no diode at the top. The project's run of the kit's
+stricter antenna deck on the merged GDS found no ratio over 200 across the
+partition edge in the release 1.1 run (worst 197.8). The run record
 "Antennas across the partition edge" describes that check.
 
-The block puts no diode at its own pins, and the router added one on 4 of
-the 40 sample inputs for the block's own wire. Every input pin leads to a
-gate inside the block, so protect your wires to the inputs on your side.
+The block puts no diode at its own pins. Every input pin leads to a gate
+inside the block, so protect your wires to the inputs on your side.
 
 Fill
 ----
@@ -210,7 +254,10 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views into ``build/handoff/`` once sign-off
-has passed on the layouts they come from. For each level it holds the GDS
+has passed on the layouts they come from. For release 1.1 it stops at the
+top, whose sign-off failed on its gate-level runs from one random start
+state (release notes, section Pending), so take the views of release 1.1
+from the build folder of its run until that is mended. For each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
 corners, sign-off's SPEF at the slow and fast corners and the SDC of both
@@ -249,22 +296,21 @@ or they read about 8.8 ns short at the slow corner.
 
 ``make view-check`` reads the views back in this way around a wrapper and
 compares each port group's worst slack with flat timing of the routed top,
-both with the budgets moved to the pins (release run). At every group but
-the samples the view reads within 5 ps of flat timing or worse. At the
-sample inputs setup reads 83 to 329 ps worse and hold 43 to 122 ps better,
-over the 20 ps that the check allows. Each sample port drives about 3 mm of
-wire to the delay cells that hold repair put above the partitions, and a pin
-capacitance with the wire's delay inside the view does not give the delay
-that your driver sees on that line. Keep 0.15 ns of extra hold margin on the
-sample inputs when you time against the view, or time them flat with the
-hand-off's netlists and SPEF. Sample hold has 1.89 ns to spare at the fast
-corner in flat timing.
+both with the budgets moved to the pins (release 1.1 run). No group reads
+more than 17 ps better in the view than in flat timing (``scan_in`` setup at
+the slow corner), against 20 ps allowed. At the sample inputs the view
+agrees with flat timing within 9 ps, and sample hold reads 5 to 9 ps worse
+in the view. The straight sample nets carry no hold cell at the top, so the
+request of release 1.0 for 0.15 ns of extra hold margin at the sample
+inputs is withdrawn. The partition keeps 0.15 ns of hold margin of its own
+at those inputs, and flat timing leaves +0.160 ns of sample hold at the fast
+corner in functional mode.
 
 Not checked
 -----------
 
 ================== =====================================================
-item               state in the release run
+item               state in the release 1.1 run
 ================== =====================================================
 SRAMs              black boxes to DRC and LVS at both levels
 density            DRC ran without the density rules
@@ -276,4 +322,8 @@ reset pins         ``rst_n`` and ``presetn`` bounded by a maximum delay
                    to their synchronizers, with no port budget
 standard vectors   the SFD values and code generators typed in without a
                    copy of the standard, and checked against the model
+partition pins     the top's sign-off reads the partitions as views and
+                   so does not see the capture registers and buffers
+                   behind the sample pins, which flat timing and the
+                   floorplan check cover
 ================== =====================================================
