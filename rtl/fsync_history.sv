@@ -235,20 +235,33 @@ module fsync_history
   // it until the next sample.
   assign word = pin_write_data;
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it, the retimed reset
+  // and the registers keep whatever state they started in, and a random
+  // start state could break a check before the reset has reached them.
+  logic checks_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the schedule
   write_after_read : assert property (
-    @(posedge clk_core)
+    @(posedge clk_core) disable iff (!checks_armed)
     slot_cycle == LOAD_WRITE |-> sample_valid == $past(pin_enable[0], 2)
   );
 
   write_to_read_entry : assert property (
-    @(posedge clk_core)
+    @(posedge clk_core) disable iff (!checks_armed)
     load_word |-> $past(pin_address[0], 2) == {sample_stream, sample_phase}
   );
 
   chunk_apart_from_write : assert property (
-    @(posedge clk_core)
+    @(posedge clk_core) disable iff (!checks_armed)
     chunk_grant && pin_enable[0] |-> chunk_address != pin_address[0]
   );
+
+`endif
 
 endmodule

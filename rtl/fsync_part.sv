@@ -215,13 +215,26 @@ module fsync_part
   // tie the scan outputs until the chains are stitched
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it, the retimed reset
+  // and the registers keep whatever state they started in, and a random
+  // start state could break a check before the reset has reached them.
+  logic checks_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the decision latency
   // A clk_d4 sample of rd_valid belongs to the transfer captured one clk_d4
   // cycle earlier. The capture therefore lies LATENCY / 4 - 1 samples back.
-  assert property (@(posedge clk_d4) disable iff (!rst_n)
+  assert property (@(posedge clk_d4) disable iff (!rst_n || !checks_armed)
     decision_valid == $past(rd_valid, LATENCY / 4 - 1));
 
-  assert property (@(posedge clk_d4) disable iff (!rst_n)
+  assert property (@(posedge clk_d4) disable iff (!rst_n || !checks_armed)
     decision_valid |-> decision_stream == $past(rd_address[8:3], LATENCY / 4 - 1));
+
+`endif
 
 endmodule

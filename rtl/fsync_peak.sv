@@ -297,8 +297,20 @@ module fsync_peak
     .evt_drop(evt_drop)
   );
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it, the retimed reset
+  // and the registers keep whatever state they started in, and a random
+  // start state could break a check before the reset has reached them.
+  logic checks_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the stored timestamp against the counter at the decision edge
-  assert property (@(posedge clk_core) disable iff (!rst_n)
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     $past(take_new) |-> best_ts[$past(second_stream)] == ts);
+`endif
 
 endmodule

@@ -408,10 +408,22 @@ module fsync_peak_table
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it, the retimed reset
+  // and the registers keep whatever state they started in, and a random
+  // start state could break a check before the reset has reached them.
+  logic checks_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that every chunk is read before the next write of its entry
   for (genvar index = 0; index < ENTRIES; index++) begin : g_check
-    assert property (@(posedge clk_core) disable iff (!rst_n)
+    assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
       !(busy[index] && stage[index] == WAIT_FIRST && writes[index] > FIRST_CHUNK_WRITES));
   end
+`endif
 
 endmodule
