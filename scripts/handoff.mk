@@ -12,12 +12,14 @@ handoff: layout-part layout-top
 	  --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --docs $(HANDOFF_DOCS)
 
 # The gathering must stop on a sign-off report whose layout has changed
-# since, and on one that did not pass
+# since, on one that failed, and on one left open on a row that is not a
+# tool row
 handoff_case_dir := build/handoff_cases
 handoff-case: layout-part layout-top
 	rm -rf $(handoff_case_dir)
 	@mkdir -p $(handoff_case_dir)/changed/fsync_part $(handoff_case_dir)/changed/fsync_top \
-	  $(handoff_case_dir)/failed/fsync_part $(handoff_case_dir)/failed/fsync_top
+	  $(handoff_case_dir)/failed/fsync_part $(handoff_case_dir)/failed/fsync_top \
+	  $(handoff_case_dir)/opened/fsync_part $(handoff_case_dir)/opened/fsync_top
 	$(PYTHON_EXE) scripts/handoff/case.py $(HANDOFF_SIGNOFF_DIR) $(handoff_case_dir)
 	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
 	  --signoff $(handoff_case_dir)/changed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
@@ -25,7 +27,10 @@ handoff-case: layout-part layout-top
 	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
 	  --signoff $(handoff_case_dir)/failed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
 	  $(handoff_case_dir)/failed.log,sign-off of fsync_part in .* says FAIL)
-	@echo "handoff: the gathering stopped on both bad inputs"
+	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
+	  --signoff $(handoff_case_dir)/opened --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
+	  $(handoff_case_dir)/opened.log,OPEN on items that are not tool rows: gatesim synth/test=workload)
+	@echo "handoff: the gathering stopped on all three bad inputs"
 
 # Read-back of the top's views: flat timing of the routed top against the
 # views around a wrapper, both with the interface budgets at the pins

@@ -5,7 +5,8 @@ import json
 import os
 import sys
 
-# A report whose layout digest no longer matches, and one that failed
+# A report whose layout digest no longer matches, one that failed, and
+# one left open on a row that is not a tool row
 source, cases = sys.argv[1], sys.argv[2]
 for level in ("fsync_part", "fsync_top"):
     path = os.path.join(source, level, "report.json")
@@ -24,7 +25,13 @@ for level in ("fsync_part", "fsync_top"):
     failed = json.loads(json.dumps(report))
     if level == "fsync_part":
         failed["verdict"] = "FAIL"
-    for name, content in (("changed", changed), ("failed", failed)):
+    # OPEN on an item whose pending reason is not a tool row
+    opened = json.loads(json.dumps(report))
+    if level == "fsync_top":
+        opened["verdict"] = "OPEN"
+        opened["checks"]["gatesim"] = {"status": "open", "items": [
+            {"name": "synth/test=workload", "status": "fail", "pending": "miss: a run fails"}]}
+    for name, content in (("changed", changed), ("failed", failed), ("opened", opened)):
         with open(os.path.join(cases, name, level, "report.json"), "w") as file:
             json.dump(content, file)
-print(f"case: wrote the changed and failed reports under {cases}")
+print(f"case: wrote the changed, failed and opened reports under {cases}")

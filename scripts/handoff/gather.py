@@ -35,15 +35,39 @@ def commit():
     return head + ("+changes" if changed else "")
 
 
-# A level's sign-off run counts only with a pass on the layout that is here
+# The items that a verdict of OPEN leaves open: (check, item, pending reason).
+# An open check whose failed item carries no reason is returned with an
+# empty one, so that it stops the gathering.
+def open_rows(report):
+    rows = []
+    for check, result in (report.get("checks") or {}).items():
+        if not isinstance(result, dict) or result.get("status") != "open":
+            continue
+        failed = [item for item in result.get("items") or [] if item.get("status") not in ("pass", "n/a")]
+        if not failed:
+            rows.append((check, "(no failed item)", ""))
+        for item in failed:
+            rows.append((check, item.get("name", "?"), str(item.get("pending") or "")))
+    return rows
+
+
+# A level's sign-off run counts with a pass on the layout that is here, or
+# with OPEN where every open item is a tool row of the pending list
 def signed_off(level, signoff_dir, flow_dir):
     report_path = os.path.join(signoff_dir, level, "report.json")
     if not os.path.isfile(report_path):
         fail(f"no sign-off report of {level} at {report_path}: run make signoff first")
     with open(report_path) as file:
         report = json.load(file)
-    if report.get("verdict") != "PASS":
-        fail(f"sign-off of {level} in {report_path} says {report.get('verdict')}, not PASS")
+    verdict = report.get("verdict")
+    if verdict == "OPEN":
+        rows = open_rows(report)
+        others = [row for row in rows if not row[2].startswith("tool:")]
+        if not rows or others:
+            named = ", ".join(f"{check} {item}" for check, item, _ in others) or "no open item"
+            fail(f"sign-off of {level} in {report_path} says OPEN on items that are not tool rows: {named}")
+    elif verdict != "PASS":
+        fail(f"sign-off of {level} in {report_path} says {verdict}, not PASS")
     inputs = report.get("inputs") or {}
     if not any(path.startswith(f"{flow_dir}/{level}/final.") for path in inputs):
         fail(f"{report_path} names no layout of {level} among its inputs")
@@ -67,8 +91,11 @@ def main():
 
     here = commit()
     files = []
+    tool_rows = []
     for level in ("fsync_part", "fsync_top"):
         report = signed_off(level, args.signoff, args.flow)
+        if report["verdict"] == "OPEN":
+            tool_rows += [(level, check, item, reason) for check, item, reason in open_rows(report)]
         flow = os.path.join(args.flow, level)
         signoff = os.path.join(args.signoff, level)
         layout_run = f"layout flow, {flow}"
@@ -108,7 +135,13 @@ def main():
         writer = csv.writer(file, lineterminator="\n")
         writer.writerow(["file", "bytes", "sha256", "commit", "run"])
         writer.writerows(rows)
-    print(f"handoff: wrote {len(rows)} files and MANIFEST.csv into {args.out} at commit {here}")
+    # What sign-off left open, a row each, beside the files
+    with open(os.path.join(args.out, "OPEN.csv"), "w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(["level", "check", "item", "pending reason"])
+        writer.writerows(tool_rows)
+    print(f"handoff: wrote {len(rows)} files, MANIFEST.csv and OPEN.csv ({len(tool_rows)} open tool rows) "
+          f"into {args.out} at commit {here}")
 
 
 if __name__ == "__main__":
