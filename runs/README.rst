@@ -189,7 +189,7 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`clock_gate_cell`
-   * - release 1.1 sign-off at bdaf23f: samples wired straight, ports buffered, clock gating for power (top FAIL on gate-level runs from one start state)
+   * - first release 1.1 sign-off at bdaf23f: samples wired straight, ports buffered, clock gating for power (top FAIL on gate-level runs from one start state)
      - both
      - sign-off
      - 1.218 (top), 0.866 (partition)
@@ -199,3 +199,13 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 234,161 (top cells), 740,698 (partition cells)
      - :doc:`release_1_1`
+   * - release 1.1 sign-off at f5ad54f: partition assertions wait for the first reset, same netlists and layouts (partition PASS, top OPEN on three tool rows), hand-off gathered
+     - both
+     - sign-off
+     - 1.218 (top), 0.866 (partition)
+     - 0
+     - 0.108 (top), 0.010 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 234,161 (top cells), 740,698 (partition cells)
+     - :doc:`release_1_1_final`

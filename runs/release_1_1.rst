@@ -5,8 +5,12 @@ This run was ``make signoff`` in a clean clone of commit ``bdaf23f`` with an
 empty build folder, placed beside the locked limits so that the sign-off
 command compared them. It rebuilt both levels from the RTL, ran the sign-off
 command at both levels and every own check, and took 1 hour 39 minutes
-(09:01 to 10:40). This is the release 1.1 run at commit ``bdaf23f``. Release
-1.0 is commit ``7442fee`` (:doc:`release_signoff`).
+(09:01 to 10:40). This was the first release 1.1 run. Its top failed the
+gate-level runs, which an RTL change to the assertions mended, and the
+release 1.1 run is the second, at commit ``f5ad54f``
+(:doc:`release_1_1_final`), which rebuilt the same netlists and routed
+layouts and gave the same figures. Release 1.0 is commit ``7442fee``
+(:doc:`release_signoff`).
 
 ``fsync_part`` gave SIGNOFF PASS. ``fsync_top`` gave SIGNOFF FAIL, on the
 gate-level simulation alone, with the electrical and constraint checks open
@@ -341,8 +345,10 @@ Failed or not checked
   partition's retimed reset, which at that edge still holds its random
   start value. The start states of all ones and of seeds 1 and 2 pass, and
   the partition's own gate-level runs pass. It stands in ``signoff/pending``
-  as ``fsync_top:gatesim``, and it makes the top SIGNOFF FAIL, so release
-  1.1 is not signed off and ``make handoff`` refuses the top.
+  as ``fsync_top:gatesim``, and it made the top SIGNOFF FAIL, so ``make
+  handoff`` refused the top. The assertions now hold from the first reset
+  on, and the run at ``f5ad54f`` passed the gate-level runs
+  (:doc:`release_1_1_final`).
 
   .. code-block:: text
 
