@@ -64,7 +64,8 @@ Measured figures
 
 The table sets the budgets beside flat timing of the routed top over the
 four partitions in functional mode, from the release 1.1 run at commit
-``bdaf23f`` (R in the last column). The figures are defined in the
+``f5ad54f``, whose routed layouts and figures equal those of the first run
+at ``bdaf23f`` (R in the last column). The figures are defined in the
 specification, section Insertion and skew across the hierarchy. Insertion
 is that of the latest flop of any clock in the group, and crossing skew is
 the larger in size of the two directions. All figures are in ns.

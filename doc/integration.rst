@@ -6,7 +6,9 @@ place beside the channelizer. Four copies of the partition stand in a row
 along its south edge, ``u_part0`` in the west, below a band that holds the
 clock generator, the decoder, the register file and the three top SRAMs.
 The layout figures below come from the release 1.1 run at commit
-``bdaf23f`` (run record "Release 1.1 sign-off run").
+``f5ad54f`` (run record "Release 1.1 sign-off run at f5ad54f"), whose
+netlists, routed layouts and figures equal those of the first release 1.1
+run at ``bdaf23f``.
 
 Pins
 ----
@@ -254,10 +256,12 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views into ``build/handoff/`` once sign-off
-has passed on the layouts they come from. For release 1.1 it stops at the
-top, whose sign-off failed on its gate-level runs from one random start
-state (release notes, section Pending), so take the views of release 1.1
-from the build folder of its run until that is mended. For each level it holds the GDS
+has passed on the layouts they come from, or has left open only rows that
+the sign-off command can't judge (``tool:`` rows), which it lists in
+``OPEN.csv``. For release 1.1 the top's sign-off is open on three such
+rows, on the sample budgets and the sample port buffers (release notes,
+section Pending), which flat timing and the floorplan check cover. For
+each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
 corners, sign-off's SPEF at the slow and fast corners and the SDC of both

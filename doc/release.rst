@@ -1,13 +1,19 @@
 Release notes
 =============
 
-Release 1.1 of Ratlam-FSYNC is commit ``bdaf23f``. One ``make signoff`` in
+Release 1.1 of Ratlam-FSYNC is commit ``f5ad54f``. One ``make signoff`` in
 a clean clone of that commit, with an empty build folder and the locked
 limits compared, rebuilt both levels from the RTL (run record "Release 1.1
-sign-off run"). It gave SIGNOFF PASS at ``fsync_part`` and SIGNOFF FAIL at
-``fsync_top`` on the gate-level simulation alone, and every check of the
-project's own passed. Release 1.1 is therefore not signed off, and release
-1.0 stays the signed-off release.
+sign-off run at f5ad54f"). It gave SIGNOFF PASS at ``fsync_part`` and
+SIGNOFF OPEN at ``fsync_top``, open on three ``tool:`` rows of the pending
+list and on nothing else, and every check of the project's own passed.
+``make handoff`` then gathered both levels, with the three rows in its
+``OPEN.csv``. OPEN is not a pass: the top of release 1.1 is not signed off
+by the sign-off command, and the rows are listed under Pending below. An
+earlier run at ``bdaf23f`` built the same netlists and layouts and failed
+the top's gate-level runs from one random start state on an assertion that
+acted before reset (run record "Release 1.1 sign-off run"); the assertions
+now wait for the first reset.
 
 Release 1.0 is commit ``7442fee``. It was signed off with SIGNOFF PASS at
 both levels and every own check passing (run record "Release sign-off
@@ -46,13 +52,19 @@ SRAM hold
    Liberty, which reads 0.031 ns less hold margin on the write inputs than
    the platform's copy that the flow and sign-off read.
 
+Assertions
+   The partition's RTL assertions hold from the first reset on, by a flag
+   that synthesis does not read. The synthesized netlists are unchanged.
+
 Checks
    Flat timing reports the sample inputs on their own. ``make
    layout-check`` checks the straight sample nets and the buffer beside
    every partition sample input, with ``make layout-check-case``. ``make
    port-loads`` and ``port-loads-case`` check the input loads, and ``make
    power-breakdown`` splits sign-off's power by cell group. ``make signoff``
-   runs all of them and the read-back of the top's views.
+   runs all of them and the read-back of the top's views. ``make handoff``
+   takes a verdict of OPEN where every open item is a ``tool:`` row, and
+   lists those rows in ``OPEN.csv``.
 
 The interface, the register map and the floorplan are unchanged. The sample
 pins stand where they did, and 97 pins of the west and north edges moved
@@ -71,13 +83,13 @@ Contents
   database, the routed netlist, the LEF abstract, Liberty at the slow,
   typical and fast corners, sign-off's SPEF at the slow and fast corners
   and the SDC of both modes, with a manifest of sizes, SHA-256 digests,
-  commit and run
+  commit and run, and ``OPEN.csv`` with the rows that sign-off left open
 * the specification, the interface description, the one-page clock note,
   the crossing table, the integration notes and the design review
 
-``make handoff`` gathers a level only after SIGNOFF PASS on exactly its
-files, so for release 1.1 it stops at the top, and the hand-off of release
-1.1 is not gathered.
+``make handoff`` gathers a level only after sign-off on exactly its files
+gave SIGNOFF PASS, or SIGNOFF OPEN on ``tool:`` rows alone. For release 1.1
+it gathered 28 files of both levels and the three rows of the top.
 
 Figures
 -------
@@ -89,8 +101,8 @@ from the release 1.1 run.
 ========================================== ================== ================== ================== ==================
 figure                                     ``fsync_part`` 1.0 ``fsync_part`` 1.1 ``fsync_top`` 1.0  ``fsync_top`` 1.1
 ========================================== ================== ================== ================== ==================
-sign-off verdict                           PASS, 30 checks    PASS, 30 checks    PASS, 31 checks    FAIL (gatesim),
-                                                                                                    28 passed
+sign-off verdict                           PASS, 30 checks    PASS, 30 checks    PASS, 31 checks    OPEN (3 tool
+                                                                                                    rows), 29 passed
 setup and hold slack                       +1.328, +0.098 ns  +0.866, +0.010 ns  +1.082, +0.112 ns  +1.218, +0.108 ns
 static IR drop                             0.019%             0.016%             0.101%             0.095%
 power, slow corner, bench workload         13.68 mW           10.23 mW           59.08 mW           44.72 mW
@@ -120,20 +132,12 @@ Pending
 ============================== ============================================================
 item                           reason
 ============================== ============================================================
-top gate-level runs            From the third random start state every gate-level run of
-                               the top stops at 4 ns, the first root edge, on the hypothesis
-                               table's chunk-order assertion in ``u_part1``. The assertion
-                               is disabled by the partition's retimed reset, which still
-                               holds its random start value at that edge. The other start
-                               states pass, and so do the partition's own gate-level runs.
-                               This alone makes the top SIGNOFF FAIL.
 sample budgets and port        Sign-off reads the partitions as Liberty views, so it reads
 buffers (three ``tool:``       the sample budgets against the partition pins in both modes
 rows)                          and the straight sample nets as ports without a buffer. Flat
-                               timing, the floorplan check and ``make port-loads`` stand in.
-                               Without the gate-level miss the top would be SIGNOFF OPEN
-                               for these rows.
-bench run time                 The ten bench runs took 169 s at the partition and 191 s at
+                               timing, the floorplan check and ``make port-loads`` stand in,
+                               and passed. These rows make the top SIGNOFF OPEN.
+bench run time                 The ten bench runs took 190 s at the partition and 174 s at
                                the top against 40 s. About 816 gated clocks are scheduled
                                by the simulator, and the specified dead time sets a floor
                                of 21.6 ms of simulated time.
