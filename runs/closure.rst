@@ -440,3 +440,33 @@ too. Counted as distinct endpoints with OpenSTA, 7,705 of the partition's
 23,158 are under a path exception in shift mode and none in functional mode.
 At the top, 731 of 6,537 are in functional mode and 1,831 of 6,536 in shift
 mode.
+
+Release 1.1 keeps the same exceptions. Sign-off's audit of the release 1.1
+run at ``f5ad54f`` (slow corner) counts these endpoints for each path
+exception, with release 1.0's count in brackets; the case-analysis counts in
+the tables above were not taken again for release 1.1.
+
+================================================================ ============= =============
+exception                                                        level, mode   endpoints
+================================================================ ============= =============
+``set_max_delay 40.0`` and ``set_false_path -hold`` from         partition,    7,778 each
+``rst_core_n``                                                   shift         (7,705)
+``set_max_delay 8.68`` from ``pclk`` to ``clk_core_gated``       top, func     178 (177)
+``set_max_delay 17.36`` from ``pclk`` to ``clk_d2``              top, func     149 (155)
+``set_max_delay 20.0`` from the core clocks to ``pclk``          top, func     385 (390)
+``set_false_path -hold`` from ``pclk`` to the core clocks        top, func     327 (332)
+``set_false_path -hold`` from the core clocks to ``pclk``        top, func     385 (390)
+``set_max_delay 8.68`` and ``set_false_path -hold`` to the       top, func     112 each (112)
+partitions' ``cfg_ts_preset`` pins
+``set_max_delay 8.68`` and ``set_false_path -hold`` from         top, func     6 each (6)
+``rst_n``
+``set_max_delay 20.0`` and ``set_false_path -hold`` from         top, func     3 each (3)
+``presetn``
+``set_max_delay 40.0`` and ``set_false_path -hold`` from         top, shift    1,833 each
+``rst_n`` and ``presetn``                                                      (1,831)
+================================================================ ============= =============
+
+They add up to sign-off's 15,556 excepted endpoints of the partition's
+46,466 and 5,332 of the top's 13,077. The counts moved with the netlists
+of release 1.1, whose clock gating and repair changed; which endpoints
+moved was not traced.
