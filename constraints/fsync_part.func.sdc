@@ -56,11 +56,10 @@ set_output_delay {*}$d2_outside -max [expr {0.50 * 17.36}] $d2_outputs
 set_output_delay {*}$d2_outside -min 0.0 $d2_outputs
 
 # Sample port, clk_d4
-# The top wires each sample port straight to this pin, and in flat timing the 5% derates on the top's unshared clock trunk take up to 0.1 ns of hold from these inputs. The earlier minimum makes the partition keep that margin on its own.
-set d4_outside [at_mean_arrival clk_d4]
+# The samples count from the clk_d4 edge at this pin, not from the capture registers, so that hold repair here builds the delay that covers the tree behind the pin and the timing views carry it. The earlier minimum keeps margin for the 5% derates on the top's unshared trunk, which flat timing counts.
 set sample_inputs [get_ports {smp_data[*] smp_valid smp_first}]
-set_input_delay {*}$d4_outside -max [expr {0.45 * 34.72}] $sample_inputs
-set_input_delay {*}$d4_outside -min -0.15 $sample_inputs
+set_input_delay -clock clk_d4 -max [expr {0.45 * 34.72}] $sample_inputs
+set_input_delay -clock clk_d4 -min -0.15 $sample_inputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]

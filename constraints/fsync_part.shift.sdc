@@ -40,9 +40,9 @@ set shift_outside [at_mean_arrival clk_core]
 set shift_inputs [get_ports {scan_in[*] cfg_enable cfg_threshold[*] cfg_dc_shift[*] cfg_ts_preset[*] hyp_ready}]
 set_input_delay {*}$shift_outside -max 10.0 $shift_inputs
 set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
-# The sample inputs keep the margin of functional mode for the top's trunk.
+# The sample inputs count from the shift edge at the clk_d4 pin, as in functional mode, with the same margin.
 set sample_inputs [get_ports {smp_data[*] smp_valid smp_first}]
-set_input_delay {*}$shift_outside -max 10.0 $sample_inputs
-set_input_delay {*}$shift_outside -min -0.15 $sample_inputs
+set_input_delay -clock clk_core -max 10.0 $sample_inputs
+set_input_delay -clock clk_core -min -0.15 $sample_inputs
 set_output_delay {*}$shift_outside -max 10.0 [all_outputs]
 set_output_delay {*}$shift_outside -min 0.0 [all_outputs]

@@ -84,10 +84,18 @@ name = "evt_*"
 modes = ["func"]
 output_pct = [0, 50]
 
+# the samples count from the clk_d4 edge at the partition pin in both modes
 [[timing.port]]
 name = "smp_*"
 modes = ["func"]
 input_pct = [0, 45]
+against = "pin"
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+against = "pin"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
