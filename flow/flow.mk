@@ -7,7 +7,6 @@ TOP_NETLIST ?= build/synth/fsync_top/netlist.v
 PART_SDC ?= constraints/fsync_part.func.sdc
 TOP_SDC ?= constraints/fsync_top.func.sdc
 TOP_SHIFT_SDC ?= constraints/fsync_top.shift.sdc
-TOP_SDC_LIBRARY := constraints/partition_latency.tcl
 FLOW_LIBRARY := flow/common.tcl flow/die.tcl flow/domains.tcl flow/scan/swap.tcl flow/scan/stitch.tcl flow/scan/lockup.tcl $(pnr_inputs)
 CLOCK_LIBRARY := flow/clock/trees.tcl
 PYTHON_EXE ?= python3
@@ -118,7 +117,7 @@ $(part)/fsync_part_%.lib: $(part)/views.sum
 
 top_env = FLOW_OUT=$(top) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_PART_DIR=$(part)
 
-$(top)/floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_LIBRARY) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/floorplan.tcl FORCE
+$(top)/floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/floorplan.tcl FORCE
 	$(sum_inputs)
 $(top)/floorplan.odb: $(top)/floorplan.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/floorplan.tcl,$(top)/floorplan.log)
@@ -128,7 +127,7 @@ $(top)/pdn.sum: $(top)/floorplan.odb $(FLOW_LIBRARY) flow/fsync_top/setup.tcl fl
 $(top)/pdn.odb: $(top)/pdn.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/pdn.tcl,$(top)/pdn.log)
 
-$(top)/place.sum: $(top)/pdn.odb $(TOP_SDC) $(TOP_SDC_LIBRARY) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/place.tcl FORCE
+$(top)/place.sum: $(top)/pdn.odb $(TOP_SDC) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/place.tcl FORCE
 	$(sum_inputs)
 $(top)/place.odb $(top)/place.def $(top)/place.v &: $(top)/place.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/place.tcl,$(top)/place.log)
@@ -141,22 +140,22 @@ $(top)/place.png: $(top)/place.def flow/picture.tcl
 top_srams := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_CLOCK_LIBRARY := $(CLOCK_LIBRARY) flow/clock/htree.tcl
 
-$(top)/cts.sum: $(top)/place.odb $(TOP_SDC) $(TOP_SDC_LIBRARY) $(part_views) $(FLOW_LIBRARY) $(TOP_CLOCK_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/cts.tcl FORCE
+$(top)/cts.sum: $(top)/place.odb $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) $(TOP_CLOCK_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/cts.tcl FORCE
 	$(sum_inputs)
 $(top)/cts.odb: $(top)/cts.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/cts.tcl,$(top)/cts.log)
 
-$(top)/shift.sum: $(top)/cts.odb $(TOP_SHIFT_SDC) $(TOP_SDC_LIBRARY) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/shift.tcl FORCE
+$(top)/shift.sum: $(top)/cts.odb $(TOP_SHIFT_SDC) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/shift.tcl FORCE
 	$(sum_inputs)
 $(top)/shift.odb: $(top)/shift.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/shift.tcl,$(top)/shift.log)
 
-$(top)/route.sum: $(top)/shift.odb $(TOP_SDC) $(TOP_SDC_LIBRARY) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/route.tcl FORCE
+$(top)/route.sum: $(top)/shift.odb $(TOP_SDC) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/route.tcl FORCE
 	$(sum_inputs)
 $(top)/route.odb $(top)/route_global.def $(top)/route.guide $(top)/route.adjustments &: $(top)/route.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/route.tcl,$(top)/route.log)
 
-$(top)/final.sum: $(top)/route.odb $(TOP_SDC) $(TOP_SDC_LIBRARY) $(part_views) $(FLOW_LIBRARY) $(TOP_CLOCK_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/finish.tcl FORCE
+$(top)/final.sum: $(top)/route.odb $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) $(TOP_CLOCK_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/finish.tcl FORCE
 	$(sum_inputs)
 $(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/final.sum
 	$(top_env) $(call pnr_run,flow/fsync_top/finish.tcl,$(top)/final.log)
@@ -169,7 +168,7 @@ $(top)/final.gds: $(top)/final.def $(part)/final.gds $(part)/fsync_part.lef flow
 $(call view_spefs,$(top)) &: $(top)/final.def $(part)/fsync_part.lef flow/extract.tcl
 	$(call view_extract,$(top),$(foreach sram,$(top_srams),$(kit)/sg13g2_sram/lef/$(sram).lef) $(part)/fsync_part.lef)
 
-$(top)/views.sum: $(top)/final.odb $(call view_spefs,$(top)) $(TOP_SDC) $(TOP_SDC_LIBRARY) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/abstract.tcl FORCE
+$(top)/views.sum: $(top)/final.odb $(call view_spefs,$(top)) $(TOP_SDC) $(part_views) $(FLOW_LIBRARY) flow/fsync_top/setup.tcl flow/fsync_top/abstract.tcl FORCE
 	$(sum_inputs)
 $(top)/fsync_top.lef $(top)/fsync_top_slow.lib &: $(top)/views.sum
 	FLOW_CORNER=slow FSYNC_TIMING_VIEW=1 $(top_env) $(call pnr_run,flow/fsync_top/abstract.tcl,$(top)/abstract_slow.log)
@@ -208,7 +207,7 @@ $(top)/final_check.rpt: $(top)/final.def scripts/check_floorplan.tcl flow/fsync_
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(top)/final_check.log)
 	mv $@.new $@
 
-# The routed top's check must fail on a top with a cell on a sample net
+# The routed top's check must fail on a top with a second cell on a sample net
 .PHONY: layout-check-case
 layout-check-case: $(top)/final.odb scripts/check_floorplan.tcl tests/cases/sample_cell/insert.tcl tests/cases/sample_cell/expected.txt
 	@mkdir -p $(FLOW_BUILD)/sample_cell
@@ -217,11 +216,11 @@ layout-check-case: $(top)/final.odb scripts/check_floorplan.tcl tests/cases/samp
 	@if CHECK_LEVEL=fsync_top CHECK_DEF=$(FLOW_BUILD)/sample_cell/final.def CHECK_REPORT=$(FLOW_BUILD)/sample_cell/check.rpt \
 	    FLOW_OUT=$(FLOW_BUILD)/sample_cell FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) \
 	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/sample_cell/check.log); then \
-	  echo "flow: the routed top check passed a top with a cell on a sample net"; exit 1; fi
+	  echo "flow: the routed top check passed a top with a second cell on a sample net"; exit 1; fi
 	@while read -r fault; do \
 	  grep -qF -- "$$fault" $(FLOW_BUILD)/sample_cell/check.rpt || { echo "flow: the check missed: $$fault"; exit 1; }; \
 	done < tests/cases/sample_cell/expected.txt
-	@echo "flow: the routed top check failed the top with a cell on a sample net"
+	@echo "flow: the routed top check failed the top with a second cell on a sample net"
 
 # The check must fail on a small partition that breaks each target
 flow-check-case: scripts/check_floorplan.tcl tests/cases/floorplan_bad/placed.def tests/cases/floorplan_bad/setup.tcl

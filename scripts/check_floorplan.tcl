@@ -18,6 +18,7 @@ set target_keep_out 250.0
 set target_margin 20.0
 set most_channel 25.0
 set port_buffer_reach 40.0
+set sample_buffer_reach 20.0
 set target_aspect 1.5
 set lockup_cell sg13g2_dllrq_1
 set sync_first_stage_pattern *stage_1*
@@ -353,26 +354,43 @@ if {$level eq "fsync_top"} {
     fail "pins: $aligned sample ports aligned, off their partition pins: $unaligned"
   }
 
-  # Each sample port is wired straight to its partition pin, with no cell
-  set straight 0
+  # Each sample port meets one buffer beside it, which drives its partition
+  # pin alone
+  set single 0
   set crowded {}
   foreach inst $partitions {
     foreach iterm [$inst getITerms] {
       if {![string match smp_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set net [$iterm getNet]
-      if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
-        incr straight
-      } else {
-        lappend crowded "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin_net [$iterm getNet]
+      set label "[$inst getName]/[[$iterm getMTerm] getName]"
+      set driver [$pin_net getFirstOutput]
+      if {[llength [$pin_net getBTerms]] != 0 || [llength [$pin_net getITerms]] != 2 || $driver eq "NULL" ||
+          ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+        lappend crowded $label
+        continue
       }
+      set buffer [$driver getInst]
+      set port_net [[$buffer findITerm A] getNet]
+      if {$port_net eq "NULL" || [llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
+        lappend crowded $label
+        continue
+      }
+      set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+      set box [$buffer getBBox]
+      set distance [micron [expr {abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])}]]
+      if {$distance > $sample_buffer_reach} {
+        lappend crowded [format "%s (buffer %.1f um from the port)" $label $distance]
+        continue
+      }
+      incr single
     }
   }
-  if {[llength $crowded] == 0 && $straight == 40} {
-    pass "pins: all 40 sample ports are wired straight to their partition pins, with no cell on the nets"
+  if {[llength $crowded] == 0 && $single == 40} {
+    pass "pins: all 40 sample ports meet one buffer within $sample_buffer_reach um, which alone drives the partition pin"
   } else {
-    fail "pins: $straight sample nets straight, [llength $crowded] carry cells or other pins: [lrange $crowded 0 9]"
+    fail "pins: $single sample ports buffered alone, [llength $crowded] meet more or other cells or a far buffer: [lrange $crowded 0 9]"
   }
 
   # North pins west of the SRAM row

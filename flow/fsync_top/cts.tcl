@@ -17,54 +17,6 @@ set block [ord::get_db_block]
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
-# Take the buffers off the sample ports again. Each port lies 20 um below
-# its partition pin, whose own input buffer stands beside it, while the
-# nearest rows for a buffer are above the partitions, which drew these
-# nets 4.6 mm long.
-set block_port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set port_box [$bterm getBBox]
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} {
-    continue
-  }
-  set loads 0
-  set blocks_only 1
-  foreach load [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      incr loads
-      set box [$load getBBox]
-      set distance [expr {abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])}]
-      if {![[[$load getInst] getMaster] isBlock] || $distance > [dbu $block_port_reach]} {
-        set blocks_only 0
-      }
-    }
-  }
-  if {$loads > 0 && $blocks_only} {
-    lappend block_port_buffers [$buffer getName]
-  }
-}
-if {[llength $block_port_buffers] > 0} {
-  remove_buffers {*}$block_port_buffers
-}
-note "[llength $block_port_buffers] ports wired straight to partition pins"
-
-# Keep the sample nets as straight wires. The partitions meet their own
-# sample hold, so no repair may put a cell on these nets.
-set sample_nets {}
-foreach bterm [$block getBTerms] {
-  if {[string match smp* [$bterm getName]]} {
-    set net [$bterm getNet]
-    $net setDoNotTouch 1
-    lappend sample_nets [$net getName]
-  }
-}
-note "[llength $sample_nets] sample nets kept as straight wires"
-
 # Buffer the inputs that the constraints hold constant, which buffer_ports
 # leaves out
 foreach port $held_input_ports {
@@ -98,6 +50,21 @@ foreach bterm [$block getBTerms] {
   incr kept_port_buffers
 }
 note "$kept_port_buffers input port buffers moved beside their ports and kept"
+
+# Keep each sample port's buffer the only cell between the port and its
+# partition pin. The partitions meet their own sample hold behind the pin.
+set sample_nets 0
+foreach bterm [$block getBTerms] {
+  if {![string match smp* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  $net setDoNotTouch 1
+  [[$buffer findITerm X] getNet] setDoNotTouch 1
+  incr sample_nets 2
+}
+note "$sample_nets sample nets kept from repair"
 
 # Give the forwarded clock a buffer of its own at its port
 foreach port $forwarded_clock_ports {

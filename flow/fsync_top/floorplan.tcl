@@ -40,7 +40,7 @@ set partition_height [micron [$partition_master_db getHeight]]
 set die_width [expr {2 * $die_margin + 4 * $partition_width + 3 * $channel_width}]
 set die_height [expr {ceil($die_width / $aspect_ratio / 0.42) * 0.42}]
 set core_x0 $die_margin
-set core_y0 [expr {floor($die_margin / $row_height) * $row_height}]
+set core_y0 [expr {(floor($die_margin / $row_height) - $sample_rows) * $row_height}]
 set core_x1 [expr {$die_width - $die_margin}]
 set core_y1 [expr {$core_y0 + floor(($die_height - $die_margin - $core_y0) / $row_height) * $row_height}]
 set band_floor [expr {$die_margin + $partition_height + $channel_width}]
@@ -84,7 +84,21 @@ foreach layer [routing_layers] {
 note "keep-out from $keep_out_x $keep_out_y to the north-east corner on [llength [routing_layers]] layers"
 
 # Keep rows out of the channels and away from the SRAM pins
+set sample_row_specs {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {[micron $row_y] < $die_margin - $row_height + 0.01} {
+    lappend sample_row_specs [list [$row getName] [$row getSite] $row_x $row_y [$row getOrient] [$row getSiteCount]]
+  }
+}
 cut_rows -halo_width_x $channel_width -halo_width_y $channel_width
+
+# Put back the rows under the partitions for the sample port buffers
+foreach spec $sample_row_specs {
+  lassign $spec name site row_x row_y orient count
+  odb::dbRow_create $block ${name}_sample $site $row_x $row_y $orient HORIZONTAL $count [$site getWidth]
+}
+note "[llength $sample_row_specs] sample buffer rows under the partitions"
 
 # Pins: samples under their partition's pins, the rest on the west and north edges
 foreach inst $partitions {

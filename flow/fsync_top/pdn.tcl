@@ -19,8 +19,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
-define_pdn_grid -name partition -macro -cells [list $partition_master] -halo [list $channel_width $channel_width]
+# Join the partitions' TopMetal1 supply pins from the TopMetal2 straps. The
+# halo under them ends just above the sample rows' upper rail.
+set sample_gap [expr {$die_margin - floor($die_margin / $row_height) * $row_height - $rail_width}]
+define_pdn_grid -name partition -macro -cells [list $partition_master] \
+  -halo [list $channel_width $sample_gap $channel_width $channel_width]
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # Cross the SRAMs' upright Metal4 supply pins with Metal5 straps of their own

@@ -86,9 +86,15 @@ estimate_parasitics -global_routing
 report_stage_timing route_global
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# Repair load with margin on the global routes. A buffer that the setup
+# repair had put 350 um from an SRAM output left its pin 10 fF over the
+# SRAM's 64 fF limit once extracted.
+estimate_parasitics -global_routing
+repair_design -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
-note "timing repaired on the global routes"
+note "timing and load repaired on the global routes"
 
 # Protect long nets with diodes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -17,6 +17,9 @@ set srams {
 }
 set sram_gap 20.0
 set sram_halo 4.8
+# The core reaches two rows into the margin under the partitions, for the
+# sample port buffers
+set sample_rows 2
 
 # Divider and clock split on the partition row's centre line, above the partitions
 set clock_split_pattern u_clkgen*
@@ -33,9 +36,11 @@ set pin_pitch 2.88
 # Power grid
 
 set rail_width 0.44
-set strap_metal5 {width 2.0 pitch 37.8 offset 9.45}
+# The offsets of horizontal straps count from the core's floor, two rows
+# below the partition row.
+set strap_metal5 {width 2.0 pitch 37.8 offset 17.01}
 set strap_topmetal1 {width 4.0 pitch 40.32 offset 8.16}
-set strap_topmetal2 {width 8.0 pitch 60.0 offset 10.0}
+set strap_topmetal2 {width 8.0 pitch 60.0 offset 17.56}
 set sram_strap_metal5 {width 2.0 pitch 20.0 offset 4.0}
 
 # Routing
@@ -76,7 +81,6 @@ set forwarded_clock_ports {dsc_clk}
 set regs_clock_mux {u_clkgen.u_regs_mux.u_cell A0 A1}
 set forwarded_clock_buffer sg13g2_buf_8
 set forwarded_clock_inset 10.0
-set block_port_reach 40.0
 set held_input_ports {test_mode}
 set port_buffer sg13g2_buf_4
 set cts_cluster_size 8
@@ -91,6 +95,7 @@ set root_skew_allowance 0.05
 
 set timing_corners {slow fast}
 set hold_margin 0.1
+set cap_margin 20
 
 # Placement and scan
 
