@@ -74,15 +74,16 @@ set_output_delay {*}$core_outside -max [expr {0.25 * 8.68}] [get_ports {scan_out
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # South edge, samples
-# The samples are captured only inside the partitions, so their budget counts from the clk_d4 arrival at those registers, as in the partition's own constraints. Where the partitions are read as timing views, that arrival is the one at each partition's clk_d4 pin plus the shortest latency that the view gives behind the pin. Each sample port is then wired straight to its partition pin, with no hold cell.
-if {[llength [get_lib_cells -quiet */fsync_part]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    source constraints/partition_latency.tcl
-    set part_d4_latency [partition_clock_latency clk_d4]
+# Each partition captures its samples behind its own clk_d4 pin, which sign-off takes as the port's register. Flat timing sees through the pin, so there the budget counts from the first cell of the tree behind it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach index {0 1 2 3} {
+        set reference [get_pins u_part$index/clk_d4]
+        if {[llength [get_lib_cells -quiet */fsync_part]] == 0} {
+            set reference [lindex [get_pins -of_objects [get_nets u_part$index/clk_d4] -filter "direction == input"] 0]
+        }
         set sample_inputs [get_ports "smp${index}_data[*] smp${index}_valid smp${index}_first"]
-        set d4_inside [list -clock clk_d4 -reference_pin [get_pins u_part$index/clk_d4]]
-        set_input_delay {*}$d4_inside -max [expr {$part_d4_latency + 14.0}] $sample_inputs
-        set_input_delay {*}$d4_inside -min $part_d4_latency $sample_inputs
+        set_input_delay -clock clk_d4 -reference_pin $reference -max 14.0 $sample_inputs
+        set_input_delay -clock clk_d4 -reference_pin $reference -min 0.0 $sample_inputs
     }
 } else {
     set d4_outside [at_mean_arrival clk_d4]

@@ -40,26 +40,16 @@ set shift_inputs [get_ports {scan_in[*] div_sync dsc_ready apb_paddr[*] apb_psel
 set shift_outputs [get_ports {scan_out[*] dsc_data[*] dsc_valid apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$shift_outside -max 10.0 $shift_inputs
 set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
-# The samples count from the partitions' registers, as in functional mode. In shift the partition's clk_d4 pin carries the root.
-if {[llength [get_lib_cells -quiet */fsync_part]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    source constraints/partition_latency.tcl
-    set part_d4_latency [partition_clock_latency clk_d4]
+# The samples share the tester's budget. Flat timing sees the partitions' registers, which would move the mean into them, so there each sample counts from the first cell of the tree behind its partition's clk_d4 pin, which the shift clock reaches about 0.15 ns before the mean and so only tightens hold.
+set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
+if {[llength [get_lib_cells -quiet */fsync_part]] == 0 && [llength [get_nets -quiet u_part0/clk_d4]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach index {0 1 2 3} {
+        set reference [lindex [get_pins -of_objects [get_nets u_part$index/clk_d4] -filter "direction == input"] 0]
         set sample_inputs [get_ports "smp${index}_data[*] smp${index}_valid smp${index}_first"]
-        set shift_inside [list -clock clk_core -reference_pin [get_pins u_part$index/clk_d4]]
-        set_input_delay {*}$shift_inside -max [expr {$part_d4_latency + 10.0}] $sample_inputs
-        set_input_delay {*}$shift_inside -min $part_d4_latency $sample_inputs
-    }
-} elseif {[llength [get_pins -quiet u_part0/u_ingress.capture_valid*/CLK]] > 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    # Flat timing sees the capture registers, which the sample valid flop stands for
-    foreach index {0 1 2 3} {
-        set sample_inputs [get_ports "smp${index}_data[*] smp${index}_valid smp${index}_first"]
-        set shift_inside [list -clock clk_core -reference_pin [lindex [get_pins u_part$index/u_ingress.capture_valid*/CLK] 0]]
-        set_input_delay {*}$shift_inside -max 10.0 $sample_inputs
-        set_input_delay {*}$shift_inside -min 0.0 $sample_inputs
+        set_input_delay -clock clk_core -reference_pin $reference -max 10.0 $sample_inputs
+        set_input_delay -clock clk_core -reference_pin $reference -min 0.0 $sample_inputs
     }
 } else {
-    set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
     set_input_delay {*}$shift_outside -max 10.0 $sample_inputs
     set_input_delay {*}$shift_outside -min 0.0 $sample_inputs
 }

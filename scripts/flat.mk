@@ -85,7 +85,7 @@ $(flat_copies)/digests.txt: flat-force
 
 # One timer session for each mode and corner
 $(flat_run)/%/done: $(flat_copies)/digests.txt $(flat_scripts)/measure.tcl $(flat_scripts)/design.tcl \
-    constraints/fsync_top.func.sdc constraints/fsync_top.shift.sdc constraints/partition_latency.tcl
+    constraints/fsync_top.func.sdc constraints/fsync_top.shift.sdc
 	@mkdir -p $(@D)
 	rm -f $@
 	set -o pipefail; $(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D)) \

@@ -47,7 +47,7 @@ view-check: $(foreach corner,$(view_corners),$(view_run)/$(corner)/flat/groups.t
 	  $(foreach corner,$(view_corners),--corner $(corner) $(view_run)/$(corner)/flat/groups.txt $(view_run)/$(corner)/view/groups.txt)
 
 $(view_run)/%/flat/groups.txt: $(flat_copies)/digests.txt $(view_scripts)/flat.tcl $(view_scripts)/groups.tcl \
-    $(view_scripts)/budgets.tcl $(flat_scripts)/design.tcl constraints/fsync_top.func.sdc constraints/partition_latency.tcl
+    $(view_scripts)/budgets.tcl $(flat_scripts)/design.tcl constraints/fsync_top.func.sdc
 	@mkdir -p $(@D)
 	rm -f $@
 	set -o pipefail; $(call flat_session,func,$*,$(@D)) VIEW_SDC=constraints/fsync_top.func.sdc \

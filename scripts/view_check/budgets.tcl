@@ -7,11 +7,12 @@
 # capture edge.
 set core_period 8.68
 
-# Samples, launched by the channelizer's divide-by-4
+# Samples, launched by the channelizer's divide-by-4. Their budget counts
+# from the clk_d4 edge at the partition pins.
 create_clock -name soc_d4 -period [expr {4 * $core_period}] -waveform [list 0 [expr {$core_period / 2}]]
 set sample_inputs [get_ports {smp*_data[*] smp*_valid smp*_first}]
-set_input_delay -clock soc_d4 -max [expr {$latency(clk_d4) + 14.0}] $sample_inputs
-set_input_delay -clock soc_d4 -min $latency(clk_d4) $sample_inputs
+set_input_delay -clock soc_d4 -max [expr {$latency(clk_d4_pins) + 14.0}] $sample_inputs
+set_input_delay -clock soc_d4 -min $latency(clk_d4_pins) $sample_inputs
 
 # West edge
 set_input_delay -clock clk_core -max [expr {$latency(clk_core) + 3.5}] [get_ports div_sync]

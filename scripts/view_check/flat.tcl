@@ -44,6 +44,20 @@ foreach clock {clk_core clk_core_gated clk_d4 pclk} {
   lappend rows [list $clock mean [format %.4f $latency($clock)]]
 }
 
+# The samples count from the clk_d4 edge at the partition pins, so the SoC
+# needs the mean arrival there, taken at the first cell behind each pin
+set arrivals {}
+foreach index {0 1 2 3} {
+  set pin [lindex [get_pins -of_objects [get_nets u_part$index/clk_d4] -filter "direction == input"] 0]
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp {\(clk_d4 \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no arrival of clk_d4 behind u_part$index/clk_d4 in: $text"
+  }
+  lappend arrivals [expr {($early + $late) / 2}]
+}
+set latency(clk_d4_pins) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+lappend rows [list clk_d4 pins [format %.4f $latency(clk_d4_pins)]]
+
 # dsc_clk leaves the block as a clock, so the SoC needs its rising edge's
 # early and late arrival at the pin
 with_output_to_variable text {report_arrival -digits 6 [get_ports dsc_clk]}

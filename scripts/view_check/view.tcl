@@ -111,6 +111,10 @@ foreach clock {clk_core clk_core_gated clk_d4 pclk} {
   }
   set latency($clock) $measured($clock,mean)
 }
+if {![info exists measured(clk_d4,pins)]} {
+  fail "no clk_d4 arrival at the partition pins in $latency_file"
+}
+set latency(clk_d4_pins) $measured(clk_d4,pins)
 foreach side {early late} {
   if {![info exists measured(dsc_clk,$side)]} {
     fail "no $side arrival of dsc_clk in $latency_file"
