@@ -44,7 +44,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SOURCE=$(flat_
 flat_func := $(flat_run)/func_slow $(flat_run)/func_fast
 flat_all := $(flat_func) $(flat_run)/shift_slow $(flat_run)/shift_fast
 
-.PHONY: flat-timing clock-skew crossing-table flat-check-case flat-force
+.PHONY: flat-timing clock-skew crossing-table flat-check-case flat-force sample-reference
 
 flat-timing: $(addsuffix /done,$(flat_all))
 	$(flat_limits) tclsh $(flat_scripts)/check.tcl timing $(flat_all)
@@ -95,6 +95,17 @@ $(flat_run)/%/done: $(flat_copies)/digests.txt $(flat_scripts)/measure.tcl $(fla
 	  || { echo "flat: FAIL session $* ended with status $$? (124 is the $(FLAT_SESSION_LIMIT) s limit)"; exit 1; }
 	@echo "flat: session $* took $$(cat $(@D)/time.txt)"
 	touch $@
+
+# The clk_d4 arrival at the partition pins, from which the sample budgets
+# count, in both modes at both corners
+sample-reference: $(flat_copies)/digests.txt $(flat_scripts)/reference.tcl $(flat_scripts)/design.tcl
+	@for session in func_slow func_fast shift_slow shift_fast; do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(call flat_session,$$mode,$$corner,$(flat_run)/reference_$$session) \
+	    timeout $(FLAT_SESSION_LIMIT) $(flat_timer) $(flat_scripts)/reference.tcl > $(flat_run)/reference_$$session.log 2>&1 \
+	    || { tail -3 $(flat_run)/reference_$$session.log; echo "flat: FAIL reference session $$session"; exit 1; }; \
+	  grep '^flat: .*behind\|^flat: .*mean' $(flat_run)/reference_$$session.log; \
+	done
 
 # Bad inputs
 
