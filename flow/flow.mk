@@ -178,6 +178,12 @@ $(top)/fsync_top_%.lib: $(top)/views.sum
 $(top)/final.png: $(top)/final.def flow/picture.tcl
 	FLOW_LEVEL=fsync_top FLOW_OUT=$(top) FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_WIRES=1 $(picture)
 
+# The sample port buffers of u_part0's lowest pins, on the row under the
+# partition
+$(top)/sample_rows.png: $(top)/final.def flow/picture.tcl
+	FLOW_LEVEL=fsync_top FLOW_OUT=$(top) FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$< FLOW_PICTURE=$@ \
+	  FLOW_PICTURE_WIRES=1 FLOW_PICTURE_AREA="480 0 540 30" FLOW_PICTURE_WIDTH=900 $(picture)
+
 $(top)/congestion.png: $(top)/route_global.def $(top)/route.guide $(top)/route.adjustments $(part)/fsync_part.lef flow/congestion.py
 	$(call congestion_map,$(top),$(foreach sram,$(top_srams),$(kit)/sg13g2_sram/lef/$(sram).lef) $(part)/fsync_part.lef,$@)
 

@@ -21,5 +21,8 @@ set width 1600
 if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
   set width $::env(FLOW_PICTURE_WIDTH)
 }
+if {[info exists ::env(FLOW_PICTURE_AREA)]} {
+  lappend arguments -area $::env(FLOW_PICTURE_AREA)
+}
 save_image -width $width {*}$arguments $::env(FLOW_PICTURE)
 note "wrote $::env(FLOW_PICTURE)"
