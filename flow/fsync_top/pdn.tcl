@@ -39,4 +39,53 @@ if {[file exists $report_dir/pdn_failed_vias.rpt]} {
 
 check_keep_out
 check_grid
+
+# Give every row height of the core a row again, now that the grid is
+# built: put rows back under the partitions, and a placement blockage over
+# each partition and the channel above it, so that no cell can stand on
+# them. The floorplan cuts the rows between the sample rows and the band,
+# and OpenROAD's check_placement, which counts rows by height from the
+# core's foot, stops with a range error on such a gap. pdngen refuses rows
+# in a partition's halo, so they come after it and carry no rails.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_pitch [$row_site getHeight]
+set row_levels {}
+foreach row [$block getRows] {
+  dict set row_levels [lindex [$row getOrigin] 1] 1
+}
+set put_back_levels {}
+for {set y [$core yMin]} {$y + $row_pitch <= [$core yMax]} {incr y $row_pitch} {
+  if {![dict exists $row_levels $y]} {
+    lappend put_back_levels $y
+  }
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions $inst
+  }
+}
+if {[llength $put_back_levels] > 0} {
+  set level_low [lindex $put_back_levels 0]
+  set level_high [expr {[lindex $put_back_levels end] + $row_pitch}]
+  if {[llength $put_back_levels] != ($level_high - $level_low) / $row_pitch} {
+    fail "the row heights without a row are not one run"
+  }
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box yMin] < $level_low || [$box yMax] > $level_high} {
+      fail "[$inst getName] reaches beyond the heights without a row"
+    }
+    create_blockage -region [list [micron [$box xMin]] [micron $level_low] [micron [$box xMax]] [micron $level_high]]
+    foreach y $put_back_levels {
+      set index [expr {($y - [$core yMin]) / $row_pitch}]
+      odb::dbRow_create $block ROW_[$inst getName]_$index $row_site [$box xMin] $y [expr {$index % 2 ? "MX" : "R0"}] \
+        HORIZONTAL [expr {[$box dx] / [$row_site getWidth]}] [$row_site getWidth]
+    }
+  }
+  note [format "%d rows put back under the partitions from %.2f to %.2f um, under placement blockages" \
+    [expr {[llength $put_back_levels] * [llength $partitions]}] [micron $level_low] [micron $level_high]]
+}
 finish_stage pdn
