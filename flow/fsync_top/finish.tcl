@@ -67,9 +67,10 @@ if {[llength $put_back_levels] > 0} {
   }
   if {[llength $on_put_back] > 0} {
     fail "[llength $on_put_back] cells stand on the rows put back: [lrange $on_put_back 0 9]"
+  } else {
+    note [format "%d rows put back under the partitions from %.2f to %.2f um, no cell on them" \
+      [expr {[llength $put_back_levels] * [llength $spans]}] [micron $level_low] [micron $level_high]]
   }
-  note [format "%d rows put back under the partitions from %.2f to %.2f um, no cell on them" \
-    [expr {[llength $put_back_levels] * [llength $spans]}] [micron $level_low] [micron $level_high]]
 }
 check_placement
 check_supply_pins
