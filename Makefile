@@ -58,7 +58,10 @@ ci-floorplan:
 
 # Sign-off of both levels from the committed sources, then the project's
 # own checks. Every step runs, and the target fails at the end if any did.
+# The layout's thread count is pinned, since the layout repeats exactly only
+# at a fixed count; the sign-off checks run side by side on more cores.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECK_JOBS ?= 12
 SIGNOFF_OPTIONS ?=
 routed_netlists := SCAN_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v SCAN_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v \
   XCHECK_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v XCHECK_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v
@@ -67,8 +70,8 @@ signoff_steps := \
   "antennas across the partition edge, in the background|rm -f $(ANTENNA_DIR)/*.lyrdb $(ANTENNA_DIR)/*.txt && $(MAKE) --no-print-directory -j 2 $(antenna_layouts_made) antenna-strict antenna-strict-case ANTENNA_THREADS=3" \
   "floorplan targets on the routed layouts|$(MAKE) --no-print-directory layout-check layout-check-case" \
   "feed points up to date|$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/fsync_top.sources.toml" \
-  "sign-off of fsync_part|signoff run signoff/fsync_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
-  "sign-off of fsync_top|signoff run signoff/fsync_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)" \
+  "sign-off of fsync_part|signoff run signoff/fsync_part.toml -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_OPTIONS)" \
+  "sign-off of fsync_top|signoff run signoff/fsync_top.toml -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_OPTIONS)" \
   "input port loads on sign-off's wires|$(MAKE) --no-print-directory port-loads port-loads-case" \
   "scan shift on the routed netlists|$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-cases $(routed_netlists)" \
   "four-state reset check on the routed netlists|$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case $(routed_netlists)" \

@@ -1,6 +1,8 @@
 # Partition sign-off configuration
 include = "signoff/fsync_part.limits.toml"
 design = "designs/fsync_part.json"
+# the gate-level runs of the longest test took 970 to 1,126 s each, against a time-out of 20 minutes
+patience = 3
 
 # the three clocks come from one root through one gate type and rise together every fourth root edge
 related_clocks = [["clk_core", "clk_d2"], ["clk_core", "clk_d4"], ["clk_d2", "clk_d4"]]
