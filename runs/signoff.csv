@@ -14,10 +14,10 @@ fsync_part,synth_cells,22227
 fsync_part,timed_endpoints,46466
 fsync_part,wire_length_um,2.35111e+06
 fsync_top,bench_stream_ksps,400.026
-fsync_top,cell_area_um2,234161
-fsync_top,core_area_um2,1.43367e+06
+fsync_top,cell_area_um2,236815
+fsync_top,core_area_um2,1.01687e+07
 fsync_top,die_area_um2,1.04046e+07
-fsync_top,excepted_endpoints,5332
+fsync_top,excepted_endpoints,5216
 fsync_top,exceptions,17
 fsync_top,hold_slack_ns,0.108069
 fsync_top,max_delays_ns,86.04
