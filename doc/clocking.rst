@@ -63,9 +63,8 @@ Measured figures
 ----------------
 
 The table sets the budgets beside flat timing of the routed top over the
-four partitions in functional mode, from the release 1.1 run at commit
-``f5ad54f``, whose routed layouts and figures equal those of the first run
-at ``bdaf23f`` (R in the last column). The figures are defined in the
+four partitions in functional mode, from the release 1.2 run at commit
+``de4ba62`` (R in the last column). The figures are defined in the
 specification, section Insertion and skew across the hierarchy. Insertion
 is that of the latest flop of any clock in the group, and crossing skew is
 the larger in size of the two directions. All figures are in ns.
@@ -75,23 +74,23 @@ group       corner insertion      skew     skew   skew   skew pclk     crossing 
                                   clk_core clk_d2 clk_d4 (insertion)   clk_d2   clk_d4
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 budget             4.5, limit 5.1 0.6      0.6    0.6    0.6           0.6      0.6
-u_part0     slow   4.037          0.268    0.011  0.175  none          0.216    0.246    R
-u_part0     fast   1.770          0.145    0.009  0.065  none          0.103    0.141    R
-u_part1     slow   4.045          0.268    0.011  0.175  none          0.212    0.247    R
-u_part1     fast   1.775          0.145    0.009  0.065  none          0.099    0.141    R
-u_part2     slow   4.025          0.268    0.011  0.175  none          0.204    0.196    R
-u_part2     fast   1.761          0.145    0.009  0.065  none          0.093    0.108    R
-u_part3     slow   4.018          0.268    0.011  0.175  none          0.194    0.190    R
-u_part3     fast   1.756          0.145    0.009  0.065  none          0.087    0.104    R
-top         slow   4.015          0.207    0.117  none   0.050 (2.050) 0.298    none     R
-top         fast   1.732          0.092    0.074  none   0.035 (0.892) 0.164    none     R
-whole die   slow   4.045          0.311    0.124  0.200  0.050 (2.050) 0.298    0.247    R
-whole die   fast   1.775          0.172    0.074  0.082  0.035 (0.892) 0.164    0.141    R
+u_part0     slow   3.902          0.263    0.010  0.162  none          0.220    0.193    R
+u_part0     fast   1.714          0.142    0.010  0.060  none          0.110    0.122    R
+u_part1     slow   3.907          0.263    0.010  0.162  none          0.219    0.196    R
+u_part1     fast   1.717          0.142    0.010  0.060  none          0.109    0.124    R
+u_part2     slow   3.902          0.263    0.010  0.162  none          0.196    0.175    R
+u_part2     fast   1.712          0.142    0.010  0.060  none          0.093    0.109    R
+u_part3     slow   3.893          0.263    0.010  0.162  none          0.181    0.159    R
+u_part3     fast   1.705          0.142    0.010  0.060  none          0.081    0.097    R
+top         slow   3.847          0.181    0.124  none   0.042 (2.022) 0.207    none     R
+top         fast   1.634          0.086    0.066  none   0.033 (0.882) 0.098    none     R
+whole die   slow   3.907          0.305    0.124  0.174  0.042 (2.022) 0.220    0.196    R
+whole die   fast   1.717          0.159    0.092  0.071  0.033 (0.882) 0.110    0.124    R
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 
 The partitions have no pclk registers and the top has no clk_d4 registers,
 so those entries read none. The insertion of pclk, in parentheses, counts
-from its own pin. The skew and crossing checks of the release 1.1 run
+from its own pin. The skew and crossing checks of the release 1.2 run
 passed, and the Crossing table, section Crossings, gives the slack of every
 crossing.
 
@@ -101,19 +100,24 @@ stage of the same run (latency from the root pin, in ns):
 ============== ===== ====== ======== ======== ====== ========= =========
 clock          sinks corner min      mean     max    skew      SRAM pins
 ============== ===== ====== ======== ======== ====== ========= =========
-clk_core       13    slow   3.501    3.512    3.525  0.023
-clk_core gated 72    slow   3.551    3.582    3.600  0.049     3.409
-clk_d2         1,646 slow   3.606    3.663    3.691  0.085
-pclk           361   slow   1.835    1.848    1.879  0.044
-clk_core       13    fast   1.513    1.517    1.522  0.009
-clk_core gated 72    fast   1.535    1.548    1.597  0.062     1.477
-clk_d2         1,646 fast   1.566    1.600    1.622  0.055
-pclk           361   fast   0.807    0.818    0.834  0.027
+clk_core       13    slow   3.363    3.374    3.388  0.025
+clk_core gated 72    slow   3.369    3.430    3.454  0.085     3.288
+clk_d2         1,646 slow   3.350    3.407    3.444  0.093
+pclk           361   slow   1.801    1.814    1.848  0.047
+clk_core       13    fast   1.449    1.453    1.458  0.009
+clk_core gated 72    fast   1.460    1.482    1.518  0.058     1.429
+clk_d2         1,646 fast   1.449    1.476    1.500  0.051
+pclk           361   fast   0.798    0.806    0.822  0.023
 ============== ===== ====== ======== ======== ====== ========= =========
 
 At that stage the worst skew between the top's gated clk_core sinks and its
-clk_d2 sinks is 0.284 ns from clk_core to clk_d2 and -0.290 ns the other
-way, at the slow corner.
+clk_d2 sinks is 0.154 ns from clk_core to clk_d2 and -0.152 ns the other
+way, at the slow corner (0.284 and -0.290 ns in release 1.1). The top's
+trees come out about 0.14 ns shorter than in release 1.1: the flow
+balances them against the partitions' views, which the new sample budgets
+changed (the view's clk_d4 latency at the slow corner is 1.627 ns in place
+of 1.651 ns), and its trunks to the partitions now have five buffers in
+front in place of six.
 
 The partition's SRAMs take clk_core from the leaves of its tree, like the
 registers beside their pins. A branch that clocked them 0.8 ns early was

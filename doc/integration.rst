@@ -5,15 +5,13 @@ Ratlam-FSYNC is a hard block of 3,950.40 x 2,633.82 um (10.40 mm2) that you
 place beside the channelizer. Four copies of the partition stand in a row
 along its south edge, ``u_part0`` in the west, below a band that holds the
 clock generator, the decoder, the register file and the three top SRAMs.
-The layout figures below come from the release 1.1 run at commit
-``f5ad54f`` (run record "Release 1.1 sign-off run at f5ad54f"), whose
-netlists, routed layouts and figures equal those of the first release 1.1
-run at ``bdaf23f``.
+The layout figures below come from the release 1.2 run at commit
+``de4ba62`` (run record "Release 1.2 sign-off run at de4ba62").
 
 Pins
 ----
 
-The table gives the pin centres in the routed top of the release 1.1 run, x
+The table gives the pin centres in the routed top of the release 1.2 run, x
 from the west edge and y from the south edge. Every pin is 0.20 x 0.72 um, at a
 pitch of 2.88 um within a group (2.94 um on the west edge). Sample groups
 run ``first``, ``valid`` and ``data[0]`` to ``data[7]`` from west to east.
@@ -24,9 +22,9 @@ interleaved.
 edge  layer  ports                                         centres (um)
 ===== ====== ============================================= ======================
 west  Metal3 ``scan_in[7:0]``                              y 2,265.27 to 2,285.85
-west  Metal3 ``test_mode``, ``rst_n``                      y 2,353.47, 2,365.23
-west  Metal3 ``div_sync``, ``clk_core``                    y 2,374.05, 2,382.87
-west  Metal3 ``scan_en``, ``scan_out[7:0]``                y 2,406.39 to 2,441.67
+west  Metal3 ``test_mode``, ``rst_n``                      y 2,359.35, 2,368.17
+west  Metal3 ``div_sync``, ``clk_core``                    y 2,379.93, 2,391.69
+west  Metal3 ``scan_en``, ``scan_out[7:0]``                y 2,412.27 to 2,435.79
 south Metal4 ``smp0_first``, ``smp0_valid``, ``smp0_data`` x 488.40 to 514.32
 south Metal4 the same for ``smp1``                         x 1,470.96 to 1,496.88
 south Metal4 the same for ``smp2``                         x 2,453.52 to 2,479.44
@@ -34,66 +32,63 @@ south Metal4 the same for ``smp3``                         x 3,436.08 to 3,462.0
 north Metal4 ``apb_pwdata[31:28]``, not read               x 42.00 to 50.64
 north Metal4 ``presetn``, ``pclk``                         x 848.40, 851.28
 north Metal4 ``dsc_valid``, ``dsc_ready``, ``dsc_data``    x 854.16 to 1,266.00
-north Metal4 ``dsc_clk``                                   x 1,006.80
-north Metal4 every other ``apb_*``                         x 1,018.32 to 1,237.20
+north Metal4 ``dsc_clk``                                   x 972.24
+north Metal4 every other ``apb_*``                         x 1,001.04 to 1,219.92
 ===== ====== ============================================= ======================
 
-Pins on the west and north edges stand in other places than in release
-1.0, within the same groups, so take them from this table or from the LEF.
+Pins on the west and north edges stand in other places than in releases
+1.0 and 1.1, within the same groups, so take them from this table or from
+the LEF. The sample pins stand where they did.
 
 The interface description gives the clock and budget of every port. Except
-at the descriptor port, a budget counts from the clock edge at the block's
-own registers (the mean arrival of that clock's tree), not from the pin.
-The samples are captured only inside the partitions, so their budget counts
-from the clk_d4 arrival at the capture registers of their partition. Sign-off
-drove every input with ``sg13g2_buf_4`` and loaded every output with 10 fF.
+at the descriptor port and the samples, a budget counts from the clock edge
+at the block's own registers (the mean arrival of that clock's tree), not
+from the pin. The samples are captured only inside the partitions, so their
+budget counts from the clk_d4 edge at their partition's ``clk_d4`` pin, the
+partition's boundary: in functional mode a sample may change from that edge
+on (0 ns) and must be stable 14 ns after it. Behind that pin each partition
+delays its sample inputs to cover its own clock latency, so the reference
+lies about 1.4 ns ahead of the capture registers, and a sample may change
+that much earlier than if it counted from them. Section Clock and div_sync
+gives the reference's delay behind the ``clk_core`` pin. Sign-off drove
+every input with ``sg13g2_buf_4`` and loaded every output with 10 fF.
 
 Input loads
 -----------
 
-Each sample port is wired straight to its partition's pin, which stands
-directly above it, on 20.3 um of Metal4 with no cell on the net. Every
-other input port meets one buffer beside its pin. The
-table gives the load that each input port puts on your driver at the slow
-corner, from sign-off's extraction in the release 1.1 run (``make
-port-loads``, which fails any port over 50 fF). A range covers the bits of
-a bus.
+Each sample port meets one buffer within 20 um of its pin, on a row under
+its partition, and that buffer alone drives the partition pin above it.
+Every other input port meets one buffer beside its pin. The table gives the
+load that each input port puts on your driver at the slow corner, from
+sign-off's extraction in the release 1.2 run (``make port-loads``, which
+fails any port over 50 fF). A range covers the bits of a bus.
 
 ================================================ ==============
 port                                             load (fF)
 ================================================ ==============
-``clk_core``                                     31.5
-``pclk``                                         29.1
-``scan_en``                                      20.5
-``rst_n``                                        10.9
-``test_mode``                                    6.2
+``clk_core``                                     38.8
+``pclk``                                         25.0
+``test_mode``                                    6.0
+``scan_en``                                      4.8
 ``presetn``                                      4.8
+``rst_n``                                        4.7
 ``dsc_ready``                                    4.6
-``div_sync``                                     4.3
+``div_sync``                                     4.5
 ``scan_in[7:0]``                                 4.3 to 4.5
-``apb_paddr[11:0]``                              4.6 to 4.7
-``apb_psel``, ``apb_penable``, ``apb_pwrite``    4.7 to 4.8
-``apb_pwdata[27:0]``                             3.8 to 6.6
+``apb_paddr[11:0]``                              4.6 to 5.1
+``apb_psel``, ``apb_penable``, ``apb_pwrite``    4.9 to 6.3
+``apb_pwdata[27:0]``                             4.2 to 9.4
 ``apb_pwdata[31:28]``                            none, not read
 ================================================ ==============
 
-The sample ports load the same in all four groups:
-
-============================== =========
-sample port (N = 0 to 3)       load (fF)
-============================== =========
-``smpN_first``, ``smpN_valid`` 4.7
-``smpN_data[0]``               4.8
-``smpN_data[1]``               5.1
-``smpN_data[2]``               4.8
-``smpN_data[3]`` to ``[6]``    4.7
-``smpN_data[7]``               4.8
-============================== =========
+The sample ports load 3.7 fF each in all four groups, and ``smpN_valid``
+up to 3.9 fF.
 
 In release 1.0 a sample port loaded your driver with up to 744 fF and
-``test_mode`` with 250 fF. Inside the partition each sample input meets its
-own buffer about 4 um from the pin, and no hold cell stands on the sample
-path at either level.
+``test_mode`` with 250 fF, and in release 1.1 4.7 to 5.1 fF. Inside the
+partition each sample input meets its own buffer about 4 um from the pin,
+and the delay cells that cover the partition's clock latency stand behind
+it.
 
 Keep-out and layers
 -------------------
@@ -101,7 +96,7 @@ Keep-out and layers
 The flow sets no keep-out ring around the block. Inside it, an area of
 250 x 250 um at the north-east corner (x from 3,700.40 um, y from
 2,383.82 um) is kept free on every layer for the SoC's process monitor, and
-the routed top of the release 1.1 run has no cell or wire there.
+the routed top of the release 1.2 run has no cell or wire there.
 
 The partitions use Metal1 to TopMetal1. The top routes signals on Metal2 to
 TopMetal1 and lays power straps on TopMetal2, the top metal of the kit, over
@@ -120,16 +115,19 @@ drop in your grid up to them is not counted below.
 
 The static drop is held to 3% of each rail at the slow corner (1.08 V,
 125 C), shared as 1.0% for the top and 2.0% for each partition because the
-two drops add. In the release 1.1 run the block drew 44.72 mW on the
+two drops add. In the release 1.2 run the block drew 44.76 mW on the
 testbench's workload at that corner and used about 4% of the limit.
 
 =========== ====== ================== ==================
 level       limit  VDD                VSS
 =========== ====== ================== ==================
-top         1.0%   0.092% (0.99 mV)   0.095% (1.03 mV)
-partition   2.0%   0.016% (0.17 mV)   0.014% (0.16 mV)
-block       3.0%   0.108%             0.109%
+top         1.0%   0.112% (1.21 mV)   0.100% (1.07 mV)
+partition   2.0%   0.016% (0.17 mV)   0.014% (0.15 mV)
+block       3.0%   0.128%             0.114%
 =========== ====== ================== ==================
+
+The top's worst ``VDD`` drop lies at a sample port buffer on the rows under
+the partitions, at the die's south edge.
 
 Clock and div_sync
 ------------------
@@ -139,22 +137,50 @@ note "Clock structure" describes.
 
 The interface budgets count from the mean arrival of each clock at the
 block's registers, which the SoC sees as a latency after the clock pin. The
-table gives that latency from flat timing of the routed top over the four
-partitions (release 1.1 run, mean of early and late arrival over every
-register of the clock at both levels). At the pin, an input budget grows by
-the latency and an output budget shrinks by it. The ``div_sync`` budget of
-3.5 ns, for example, is 7.04 ns after the ``clk_core`` edge at the pin at the
-slow corner, and the sample budget of 14 ns is 17.71 ns after it.
+samples count from the clk_d4 arrival at the partitions' ``clk_d4`` pins
+instead. The table gives these latencies from flat timing of the routed top
+over the four partitions (release 1.2 run, read-back of the views: mean of
+early and late arrival over every register of the clock at both levels, or
+over the four partition pins). At the pin, an input budget grows by the
+latency and an output budget shrinks by it. The ``div_sync`` budget of
+3.5 ns, for example, is 6.96 ns after the ``clk_core`` edge at the pin at
+the slow corner, and the sample budget of 14 ns is 16.05 ns after it.
 
 =================== ============================= ========= =========
-clock               registers                     slow (ns) fast (ns)
+clock               reference                     slow (ns) fast (ns)
 =================== ============================= ========= =========
-``clk_core``        root registers, ``div_sync``  3.541     1.500
-``clk_core``, gated scan ports                    3.587     1.546
-``clk_d4``          sample capture                3.710     1.627
-``pclk``            register file                 1.895     0.816
-``dsc_clk``         at its pin, early to late     4.27-4.76 1.72-1.93
+``clk_core``        root registers, ``div_sync``  3.460     1.468
+``clk_core``, gated scan ports                    3.503     1.506
+``clk_d4``          partition ``clk_d4`` pins,    2.048     0.891
+                    the sample reference
+``clk_d4``          sample capture registers,     3.598     1.579
+                    for comparison
+``pclk``            register file                 1.877     0.811
+``dsc_clk``         at its pin, early to late     4.12-4.60 1.67-1.87
 =================== ============================= ========= =========
+
+The sample reference in detail (``make sample-reference`` on sign-off's
+parasitics of the release 1.2 run): the clk_d4 edge at each partition's
+``clk_d4`` pin, behind the ``clk_core`` edge at the block's pin, early and
+late arrival, in ns. In shift mode the same pins carry the shift clock on
+``clk_core`` through the opened gate, with the same delays, and the shift
+budget of [0, 10] ns counts from that clock's mean arrival at them.
+
+===== ====== ============ ============ ============ ============ =====
+mode  corner ``u_part0``  ``u_part1``  ``u_part2``  ``u_part3``  mean
+===== ====== ============ ============ ============ ============ =====
+func  slow   1.93-2.17    1.93-2.17    1.93-2.17    1.92-2.16    2.048
+func  fast   0.84-0.95    0.84-0.95    0.84-0.95    0.83-0.94    0.891
+shift slow   1.93-2.17    1.93-2.17    1.93-2.17    1.92-2.16    2.048
+shift fast   0.84-0.95    0.84-0.95    0.84-0.95    0.83-0.94    0.891
+===== ====== ============ ============ ============ ============ =====
+
+So, at the slow corner, a sample of partition N may change from about
+1.9 ns after the ``clk_core`` edge at the pin that starts its clk_d4 cycle
+(early arrival, budget 0 ns) and must be stable by about 16.05 ns after it
+(mean plus 14 ns); at the fast corner from about 0.83 ns. A budget counted
+from the capture registers, as in release 1.1, would have started 1.55 ns
+later at the slow corner (3.598 against 2.048 ns).
 
 Send ``div_sync`` from the clock controller, synchronous to clk_core, with
 the same pulse that aligns the channelizer's divide-by-4, within its input
@@ -221,7 +247,7 @@ Scan
 
 Scan chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
 ``u_part0`` to ``u_part3``, each ending on a lockup latch, and then through
-the top's segment to ``scan_out[i]``. In the release 1.1 run a chain holds 951
+the top's segment to ``scan_out[i]``. In the release 1.2 run a chain holds 951
 or 952 flops in each partition and 260 or 261 at the top, 4,064 to 4,069 in
 all, none inverted, and the project's scan shift passed on all eight.
 
@@ -236,10 +262,11 @@ Antennas
 --------
 
 The flow puts a diode above every partition input and beside every top gate
-that a partition drives, 497 in the release 1.1 run. The sample nets carry
-no cell, so they have no diode at the top. The project's run of the kit's
-stricter antenna deck on the merged GDS found no ratio over 200 across the
-partition edge in the release 1.1 run (worst 197.8). The run record
+that a partition drives, 497 in the release 1.2 run. The sample nets run
+about 20 um from their port buffer to the partition pin and have no diode
+at the top. The project's run of the kit's stricter antenna deck on the
+merged GDS found no ratio over 200 across the partition edge in the release
+1.2 run (worst 199.8 at the top, 199.1 in the partition). The run record
 "Antennas across the partition edge" describes that check.
 
 The block puts no diode at its own pins. Every input pin leads to a gate
@@ -258,10 +285,8 @@ Hand-off views
 ``make handoff`` gathers the views into ``build/handoff/`` once sign-off
 has passed on the layouts they come from, or has left open only rows that
 the sign-off command can't judge (``tool:`` rows), which it lists in
-``OPEN.csv``. For release 1.1 the top's sign-off is open on three such
-rows, on the sample budgets and the sample port buffers (release notes,
-section Pending), which flat timing and the floorplan check cover. For
-each level it holds the GDS
+``OPEN.csv``. For release 1.2 both levels passed, and ``OPEN.csv`` is
+empty. For each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
 corners, sign-off's SPEF at the slow and fast corners and the SDC of both
@@ -300,21 +325,21 @@ or they read about 8.8 ns short at the slow corner.
 
 ``make view-check`` reads the views back in this way around a wrapper and
 compares each port group's worst slack with flat timing of the routed top,
-both with the budgets moved to the pins (release 1.1 run). No group reads
-more than 17 ps better in the view than in flat timing (``scan_in`` setup at
-the slow corner), against 20 ps allowed. At the sample inputs the view
-agrees with flat timing within 9 ps, and sample hold reads 5 to 9 ps worse
-in the view. The straight sample nets carry no hold cell at the top, so the
-request of release 1.0 for 0.15 ns of extra hold margin at the sample
-inputs is withdrawn. The partition keeps 0.15 ns of hold margin of its own
-at those inputs, and flat timing leaves +0.160 ns of sample hold at the fast
-corner in functional mode.
+both with the sample budgets counted from the partitions' ``clk_d4`` pins
+(release 1.2 run). No group reads more than 12 ps better in the view than
+in flat timing (``scan_in`` setup at the slow corner), against 20 ps
+allowed. At the sample inputs the view agrees with flat timing within
+10 ps, and sample hold reads 6 to 10 ps worse in the view. Each partition
+keeps 0.15 ns of hold margin of its own at its sample pins for the derates
+on the top's clock trunk, and flat timing leaves +0.275 ns of sample hold
+at the fast corner in functional mode and +0.229 ns in shift mode, so no
+extra hold margin is asked of you at the sample ports.
 
 Not checked
 -----------
 
 ================== =====================================================
-item               state in the release 1.1 run
+item               state in the release 1.2 run
 ================== =====================================================
 SRAMs              black boxes to DRC and LVS at both levels
 density            DRC ran without the density rules
@@ -327,7 +352,7 @@ reset pins         ``rst_n`` and ``presetn`` bounded by a maximum delay
 standard vectors   the SFD values and code generators typed in without a
                    copy of the standard, and checked against the model
 partition pins     the top's sign-off reads the partitions as views and
-                   so does not see the capture registers and buffers
-                   behind the sample pins, which flat timing and the
-                   floorplan check cover
+                   so does not see the delay cells and capture registers
+                   behind the sample pins, which the partition's own
+                   sign-off and flat timing cover
 ================== =====================================================

@@ -1,27 +1,67 @@
 Release notes
 =============
 
-Release 1.1 of Ratlam-FSYNC is commit ``f5ad54f``. One ``make signoff`` in
+Release 1.2 of Ratlam-FSYNC is commit ``de4ba62``. One ``make signoff`` in
 a clean clone of that commit, with an empty build folder and the locked
-limits compared, rebuilt both levels from the RTL (run record "Release 1.1
-sign-off run at f5ad54f"). It gave SIGNOFF PASS at ``fsync_part`` and
-SIGNOFF OPEN at ``fsync_top``, open on three ``tool:`` rows of the pending
-list and on nothing else, and every check of the project's own passed.
-``make handoff`` then gathered both levels, with the three rows in its
-``OPEN.csv``. OPEN is not a pass: the top of release 1.1 is not signed off
-by the sign-off command, and the rows are listed under Pending below. An
-earlier run at ``bdaf23f`` built the same netlists and layouts and failed
-the top's gate-level runs from one random start state on an assertion that
-acted before reset (run record "Release 1.1 sign-off run"); the assertions
-now wait for the first reset.
+limits compared, rebuilt both levels from the RTL (run record "Release 1.2
+sign-off run at de4ba62"). It gave SIGNOFF PASS at ``fsync_part`` and at
+``fsync_top``, and every check of the project's own passed. ``make
+handoff`` then gathered both levels with no open row. @@HANDOFF@@
 
-Release 1.0 is commit ``7442fee``. It was signed off with SIGNOFF PASS at
-both levels and every own check passing (run record "Release sign-off
-run"), and a ``make signoff`` in a clean clone of that commit still
-rebuilds it.
+Release 1.1 is commit ``f5ad54f`` (SIGNOFF PASS at ``fsync_part``, SIGNOFF
+OPEN at ``fsync_top`` on three ``tool:`` rows; run record "Release 1.1
+sign-off run at f5ad54f"), and release 1.0 is commit ``7442fee`` (SIGNOFF
+PASS at both levels; run record "Release sign-off run"). A ``make signoff``
+in a clean clone of either still rebuilds it: release 1.1's layouts were
+rebuilt on this machine with the same DEFs as in its record.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
+
+The RTL, the synthesized netlists and the interface are unchanged, and so
+are the die, the partition row, the pins and the partitions' placement. The
+top's core now reaches two rows lower, for the sample port buffers.
+
+Sample budgets
+   The partition counts its sample inputs, in both modes, from the clk_d4
+   edge at its own ``clk_d4`` pin, so that its hold repair builds the delay
+   that covers its internal clock latency beside the sample pins (33 delay
+   cells and buffers in each partition) and its timing views carry it. The
+   top writes the budgets as the interface gives them: [0, 14] ns in
+   functional mode against the clk_d4 arrival at the partitions' ``clk_d4``
+   pins and [0, 10] ns in shift mode against the shift clock. That reference
+   lies about 1.4 ns ahead of the capture registers that release 1.1 counted
+   from, so a sample may change that much earlier, which gives the SoC more
+   hold margin against its own skew; the integration notes give its delay
+   behind the ``clk_core`` pin.
+
+Sample port buffers
+   Each of the 40 sample ports meets one buffer within 20 um of its pin, on
+   two rows under the partitions, and no other cell stands between that
+   buffer and the partition pin. The sample ports load the SoC with
+   3.7 to 3.9 fF (4.7 to 5.1 fF in release 1.1).
+
+Rows
+   The top's finish stage puts rows back under the partitions at the row
+   heights between the sample rows and the band, once nothing moves any
+   more, and fails if a cell stands on them, so that OpenROAD's
+   ``check_placement`` can index every row height.
+
+Sign-off
+   The three ``tool:`` rows of release 1.1 are gone: the top's sign-off reads
+   the sample budgets and the sample port buffers as passing. The
+   partition's sign-off takes ``patience = 3`` like the top's, and ``make
+   signoff`` runs each level's checks with 12 jobs.
+
+Checks
+   ``make layout-check`` holds one buffer within 20 um of each sample port,
+   with nothing else on the net, and still a buffer or delay cell within
+   40 um of every partition sample input; its bad case is a second top cell
+   on a sample net. ``make sample-reference`` gives the clk_d4 arrival at
+   the partition pins behind the root pin, in both modes at both corners.
+
+Changes in release 1.1, since release 1.0
+-----------------------------------------
 
 Sample inputs
    The top counts the sample budgets from the clk_d4 arrival at the capture
@@ -96,35 +136,37 @@ Figures
 
 Slack is at the slow corner for setup and the fast corner for hold, in both
 modes. Release 1.0 figures come from its release run, release 1.1 figures
-from the release 1.1 run.
+from the release 1.1 run, and release 1.2 figures from the release 1.2 run.
 
-========================================== ================== ================== ================== ==================
-figure                                     ``fsync_part`` 1.0 ``fsync_part`` 1.1 ``fsync_top`` 1.0  ``fsync_top`` 1.1
-========================================== ================== ================== ================== ==================
-sign-off verdict                           PASS, 30 checks    PASS, 30 checks    PASS, 31 checks    OPEN (3 tool
-                                                                                                    rows), 29 passed
-setup and hold slack                       +1.328, +0.098 ns  +0.866, +0.010 ns  +1.082, +0.112 ns  +1.218, +0.108 ns
-static IR drop                             0.019%             0.016%             0.101%             0.095%
-power, slow corner, bench workload         13.68 mW           10.23 mW           59.08 mW           44.72 mW
-placed cells, fill and SRAMs aside         31,275             29,010             12,410             12,227
-cells, buffers and ties aside              21,623             21,345             7,336              7,381
-die area                                   2,120,879 um2      2,120,879 um2      10,404,643 um2     10,404,643 um2
-mutants caught, all and control            27/30, 19/20       28/30, 19/20       27/30, 16/20       26/30, 14/20
-line and branch coverage                   100%, 100%         100%, 100%         100%, 100%         100%, 100%
-========================================== ================== ================== ================== ==================
+==================================== ============= ============= ============= ============= ============= =============
+figure                               part 1.0      part 1.1      part 1.2      top 1.0       top 1.1       top 1.2
+==================================== ============= ============= ============= ============= ============= =============
+sign-off verdict                     PASS, 30      PASS, 30      PASS, 30      PASS, 31      OPEN, 3 tool  PASS, 31
+                                                                                             rows
+setup slack                          +1.328 ns     +0.866 ns     +0.886 ns     +1.082 ns     +1.218 ns     +1.166 ns
+hold slack                           +0.098 ns     +0.010 ns     +0.034 ns     +0.112 ns     +0.108 ns     +0.101 ns
+static IR drop                       0.019%        0.016%        0.016%        0.101%        0.095%        0.112%
+power, slow corner, bench workload   13.68 mW      10.23 mW      10.24 mW      59.08 mW      44.72 mW      44.76 mW
+placed cells, fill and SRAMs aside   31,275        29,010        29,043        12,410        12,227        12,375
+die area (um2)                       2,120,879     2,120,879     2,120,879     10,404,643    10,404,643    10,404,643
+mutants caught, all                  27/30         28/30         28/30         27/30         26/30         26/30
+mutants caught, control              19/20         19/20         19/20         16/20         14/20         14/20
+line and branch coverage             100%, 100%    100%, 100%    100%, 100%    100%, 100%    100%, 100%    100%, 100%
+==================================== ============= ============= ============= ============= ============= =============
 
-Flat timing of the top over the four partitions gave +0.473 ns of setup and
-+0.044 ns of hold slack in release 1.1 (+1.040 and +0.071 ns in release
-1.0), and +0.160 ns (functional) and +0.127 ns (shift) of hold at the
-sample inputs at the fast corner. Insertion from the root pin is at most
-4.045 ns, skew within a domain at most 0.311 ns and the skew at the
-crossing flops at most 0.298 ns, against limits of 5.1 and 0.6 ns. Every
-input port loads the SoC with at most 31.5 fF (744 fF in release 1.0), and
-the samples with 4.7 to 5.1 fF. The read-back of the top's views reads no
-port group more than 17 ps better than flat timing. The stricter antenna
-deck found no ratio over 200 across the partition edge (worst 197.8). The
-stream throughput is 400.03 ksps against 400, and a decision takes 16 core
-cycles against 20.
+The top's power is that of the whole design. Flat timing of the top over
+the four partitions gave +0.482 ns of setup and +0.049 ns of hold slack in
+release 1.2 (+0.473 and +0.044 ns in release 1.1, +1.040 and +0.071 ns in
+release 1.0), and +0.275 ns (functional) and +0.229 ns (shift) of hold at
+the sample inputs at the fast corner (+0.160 and +0.127 ns in release 1.1).
+Insertion from the root pin is at most 3.907 ns, skew within a domain at
+most 0.305 ns and the skew at the crossing flops at most 0.220 ns, against
+limits of 5.1 and 0.6 ns. Every input port loads the SoC with at most
+38.8 fF (744 fF in release 1.0), and the samples with 3.7 to 3.9 fF. The
+read-back of the top's views reads no port group more than 12 ps better
+than flat timing. The stricter antenna deck found no ratio over 200 across
+the partition edge (worst 199.8). The stream throughput is 400.03 ksps
+against 400, and a decision takes 16 core cycles against 20.
 
 Pending
 -------
@@ -132,15 +174,12 @@ Pending
 ============================== ============================================================
 item                           reason
 ============================== ============================================================
-sample budgets and port        Sign-off reads the partitions as Liberty views, so it reads
-buffers (three ``tool:``       the sample budgets against the partition pins in both modes
-rows)                          and the straight sample nets as ports without a buffer. Flat
-                               timing, the floorplan check and ``make port-loads`` stand in,
-                               and passed. These rows make the top SIGNOFF OPEN.
-bench run time                 The ten bench runs took 190 s at the partition and 174 s at
-                               the top against 40 s. About 816 gated clocks are scheduled
-                               by the simulator, and the specified dead time sets a floor
-                               of 21.6 ms of simulated time.
+bench run time                 The ten bench runs took 475 s at the partition and 406 s at
+                               the top in the release 1.2 run, on a slower machine than the
+                               pending row's 206 to 226 s, against 40 s. About 816 gated
+                               clocks are scheduled by the simulator, and the specified dead
+                               time sets a floor of 21.6 ms of simulated time. The sign-off
+                               command notes it and passes.
 mutants without a test         Three survivors at the top have no test, because the
                                testbench is locked: the partition's chunk request held on
                                its entry, bit 7 of the threshold copy inverted in the
@@ -161,5 +200,6 @@ Not checked
   checks the RTL against the model.
 * timing views of the shift mode, which are not written, and budgets on
   ``rst_n`` and ``presetn``, which only a maximum delay bounds
-* the registers and buffers behind the partition pins in the top's own
-  sign-off, which reads the partitions as views. Flat timing covers them.
+* the delay cells and registers behind the partition pins in the top's own
+  sign-off, which reads the partitions as views. The partition's sign-off
+  and flat timing cover them.

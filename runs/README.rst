@@ -209,3 +209,23 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 234,161 (top cells), 740,698 (partition cells)
      - :doc:`release_1_1_final`
+   * - first release 1.2 sign-off at 23f72bb: sample budgets from the partition pins, a buffer at every sample port (partition PASS, top FAIL on the placement check's range error and the record row)
+     - both
+     - sign-off
+     - 1.166 (top), 0.886 (partition)
+     - 0
+     - 0.101 (top), 0.034 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 236,815 (top cells), 741,222 (partition cells)
+     - :doc:`release_1_2_attempt`
+   * - release 1.2 sign-off at de4ba62: rows put back under the partitions for the placement check, same routed layouts (PASS at both levels), hand-off gathered
+     - both
+     - sign-off
+     - 1.166 (top), 0.886 (partition)
+     - 0
+     - 0.101 (top), 0.034 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 236,815 (top cells), 741,222 (partition cells)
+     - :doc:`release_1_2`

@@ -81,3 +81,10 @@ Attempts
   sign-off lists as the port register.
 * A setup buffer 350 um from an SRAM output left 74.5 fF on a 64 fF pin; a
   load repair with 20% margin on the global routes mended it.
+
+Afterwards
+----------
+
+The range error was traced to rows missing between the sample rows and the
+band, the top's finish stage now puts rows back there, and the release 1.2
+run at ``de4ba62`` gave SIGNOFF PASS at both levels (:doc:`release_1_2`).
