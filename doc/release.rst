@@ -6,7 +6,7 @@ a clean clone of that commit, with an empty build folder and the locked
 limits compared, rebuilt both levels from the RTL (run record "Release 1.2
 sign-off run at de4ba62"). It gave SIGNOFF PASS at ``fsync_part`` and at
 ``fsync_top``, and every check of the project's own passed. ``make
-handoff`` then gathered both levels with no open row. @@HANDOFF@@
+handoff`` then gathered both levels with no open row.
 
 Release 1.1 is commit ``f5ad54f`` (SIGNOFF PASS at ``fsync_part``, SIGNOFF
 OPEN at ``fsync_top`` on three ``tool:`` rows; run record "Release 1.1
@@ -128,8 +128,9 @@ Contents
   the crossing table, the integration notes and the design review
 
 ``make handoff`` gathers a level only after sign-off on exactly its files
-gave SIGNOFF PASS, or SIGNOFF OPEN on ``tool:`` rows alone. For release 1.1
-it gathered 28 files of both levels and the three rows of the top.
+gave SIGNOFF PASS, or SIGNOFF OPEN on ``tool:`` rows alone. For release 1.2
+it gathered 28 files of both levels and the four notes, with an empty
+``OPEN.csv`` (28 files and the top's three rows for release 1.1).
 
 Figures
 -------

@@ -5,7 +5,10 @@ This run was ``make signoff`` in a clean clone of commit ``de4ba62`` with an
 empty build folder, placed beside the locked limits so that the sign-off
 command compared them. It rebuilt both levels from the RTL, ran the sign-off
 command at both levels and every own check, and took 2 hours 54 minutes
-(04:58 to 07:52). ``make handoff`` followed in the same checkout. This is
+(04:58 to 07:52). ``make handoff`` and ``make handoff-case`` followed in the
+same checkout, after a pull of the commit that records the run (``3ed1846``,
+which changes only documents and records), so that the hand-off carries
+release 1.2's notes. This is
 the release 1.2 run. Release 1.1 is commit ``f5ad54f``
 (:doc:`release_1_1_final`) and release 1.0 is commit ``7442fee``
 (:doc:`release_signoff`).
@@ -305,3 +308,19 @@ shift, a removed reset in the four-state check, 674 markers on the top
 without its partition diodes, and the flat timing, skew and crossing
 scripts and the read-back of the views on their bad inputs. The bad case
 of the floorplan check puts a second cell on ``u_part0/smp_data[0]``.
+
+Hand-off
+--------
+
+.. code-block:: text
+
+   handoff: wrote 28 files, MANIFEST.csv and OPEN.csv (0 open tool rows) into build/handoff at commit 3ed1846348f0
+   handoff: FAIL build/flow/fsync_part/final.def changed after sign-off of fsync_part: run make signoff again
+   handoff: FAIL sign-off of fsync_part in build/handoff_cases/failed/fsync_part/report.json says FAIL, not PASS
+   handoff: FAIL sign-off of fsync_top in build/handoff_cases/opened/fsync_top/report.json says OPEN on items that are not tool rows: gatesim synth/test=workload
+   handoff: the gathering stopped on all three bad inputs
+
+The manifest lists the 28 files with the commit of the checkout; the
+layouts, views and sign-off reports in it are those of the run at
+``de4ba62``, since ``make handoff`` reran no layout stage. The last four
+lines are ``make handoff-case``.
