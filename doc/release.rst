@@ -129,7 +129,7 @@ Contents
 
 ``make handoff`` gathers a level only after sign-off on exactly its files
 gave SIGNOFF PASS, or SIGNOFF OPEN on ``tool:`` rows alone. For release 1.2
-it gathered 28 files of both levels and the four notes, with an empty
+it gathered 28 files, the four notes among them, with an empty
 ``OPEN.csv`` (28 files and the top's three rows for release 1.1).
 
 Figures
