@@ -21,11 +21,13 @@ target ended with every step passed. Release 1.2 is signed off.
 .. image:: images/top_route_1_2.png
    :width: 480
 
-The routed top of this run equals that of the first release 1.2 run
-(:doc:`release_1_2_attempt`) in every placed cell and wire: its DEF differs
-only by the rows put back under the partitions, which no picture draws, so
-``images/top_route_1_2.png`` and ``images/top_sample_rows_1_2.png`` show
-this run's top.
+The routed top's DEF of this run differs from that of a rebuild at
+``19955ea`` on this machine, whose layout inputs are those of the first
+release 1.2 run (:doc:`release_1_2_attempt`), only by the ``ROW`` lines of
+the rows put back under the partitions, which no picture draws. The
+pictures committed with that run, ``images/top_route_1_2.png`` and
+``images/top_sample_rows_1_2.png``, therefore show this run's cells and
+wires.
 
 What release 1.2 changes
 ------------------------
