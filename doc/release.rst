@@ -11,9 +11,10 @@ handoff`` then gathered both levels with no open row.
 Release 1.1 is commit ``f5ad54f`` (SIGNOFF PASS at ``fsync_part``, SIGNOFF
 OPEN at ``fsync_top`` on three ``tool:`` rows; run record "Release 1.1
 sign-off run at f5ad54f"), and release 1.0 is commit ``7442fee`` (SIGNOFF
-PASS at both levels; run record "Release sign-off run"). A ``make signoff``
-in a clean clone of either still rebuilds it: release 1.1's layouts were
-rebuilt on this machine with the same DEFs as in its record.
+PASS at both levels; run record "Release sign-off run"). Both are commits
+whose ``make signoff`` rebuilds them from the committed files. Release 1.1's
+layouts were rebuilt on this machine during release 1.2's work and gave the
+DEFs of its record; release 1.0 was not rebuilt then.
 
 Changes since release 1.1
 -------------------------
