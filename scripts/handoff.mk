@@ -4,12 +4,93 @@ HANDOFF_DIR := build/handoff
 HANDOFF_SIGNOFF_DIR ?= $(FLAT_SIGNOFF_DIR)
 HANDOFF_DOCS := doc/interface.rst doc/integration.rst doc/clocking.rst doc/crossing_table.rst
 
-.PHONY: handoff handoff-case view-check view-check-case
+.PHONY: handoff handoff-case handoff-sdc handoff-sdc-case view-check view-check-case
 
 # The layout targets rerun nothing while their inputs are unchanged
-handoff: layout-part layout-top
+handoff: layout-part layout-top handoff-sdc
 	$(PYTHON_EXE) scripts/handoff/gather.py --out $(HANDOFF_DIR) --flow $(FLOW_BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) \
-	  --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --docs $(HANDOFF_DOCS)
+	  --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --sdc $(sdc_dir) --docs $(HANDOFF_DOCS)
+
+# Plain constraints of the signed-off layouts
+# The timer writes them in sign-off's settings at each corner, with the
+# port budgets' reference pins resolved, and the same session times every
+# endpoint with them and with the committed constraints.
+HANDOFF_SDC_JOBS ?= 4
+HANDOFF_SDC_THREADS ?= 1
+HANDOFF_SDC_TOLERANCE ?= 0.001
+sdc_dir := build/handoff_sdc
+sdc_scripts := scripts/handoff
+sdc_sessions := $(foreach level,fsync_part fsync_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(level).$(mode).$(corner))))
+sdc_timer := openroad -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit
+sdc_inputs := $(foreach level,fsync_part fsync_top,$(HANDOFF_SIGNOFF_DIR)/$(level)/layout/final.odb \
+  $(foreach corner,slow fast,$(HANDOFF_SIGNOFF_DIR)/$(level)/parasitics/$(flat_signoff_corner_$(corner)).spef)) \
+  $(foreach corner,slow fast,$(FLOW_BUILD)/fsync_part/fsync_part_$(corner).lib) /opt/signoff/sdc.tcl
+
+# Session environment: $(call sdc_session,LEVEL.MODE.CORNER,KIND,SDC,OUT)
+sdc_word = $(word $(2),$(subst ., ,$(1)))
+sdc_session = SDC_LEVEL=$(call sdc_word,$(1),1) SDC_MODE=$(call sdc_word,$(1),2) SDC_CORNER=$(call sdc_word,$(1),3) \
+  SDC_KIND=$(2) SDC_FILE=$(3) SDC_OUT=$(4) SDC_WRITE=$(sdc_dir)/sdc/$(1).sdc \
+  SDC_LAYOUT=$(HANDOFF_SIGNOFF_DIR)/$(call sdc_word,$(1),1)/layout/final.odb \
+  SDC_SPEF=$(HANDOFF_SIGNOFF_DIR)/$(call sdc_word,$(1),1)/parasitics/$(flat_signoff_corner_$(call sdc_word,$(1),3)).spef \
+  $(if $(filter fsync_top,$(call sdc_word,$(1),1)),SDC_BLOCK_LIB=$(FLOW_BUILD)/fsync_part/fsync_part_$(call sdc_word,$(1),3).lib)
+
+# Run one session and stop on its failure: $(call sdc_run,LEVEL.MODE.CORNER,KIND,SDC,OUT)
+define sdc_run
+	@mkdir -p $(4)
+	@rm -f $(4)/groups.txt
+	@echo "sdc: $(1) with the $(2) constraints, started at $$(date +%T)"
+	@$(call sdc_session,$(1),$(2),$(3),$(4)) /usr/bin/time -f "%e s wall, %M kB peak" -o $(4)/time.txt \
+	  timeout $(FLAT_SESSION_LIMIT) $(sdc_timer) $(sdc_scripts)/sdc.tcl > $(4)/session.log 2>&1 \
+	  || { status=$$?; grep "FAIL\|Error" $(4)/session.log | head -3; \
+	  echo "sdc: FAIL session $(1) $(2) ended with status $$status, see $(4)/session.log"; exit 1; }
+	@test -s $(4)/groups.txt || { echo "sdc: FAIL no $(4)/groups.txt"; exit 1; }
+	@echo "sdc: $(1) with the $(2) constraints took $$(cat $(4)/time.txt)"
+endef
+
+handoff-sdc:
+	@echo "sdc: $(words $(sdc_sessions)) sessions twice, $(HANDOFF_SDC_JOBS) at a time, from $$(date +%T)"
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(foreach session,$(sdc_sessions),$(sdc_dir)/$(session)/written/groups.txt)
+	$(PYTHON_EXE) $(sdc_scripts)/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE) --csv $(sdc_dir)/sdc_check.csv \
+	  --files $(sdc_dir)/sdc $(foreach session,$(sdc_sessions),--session $(subst ., ,$(session)) $(sdc_dir)/$(session)/committed $(sdc_dir)/$(session)/written)
+	@echo "sdc: check done at $$(date +%T)"
+
+# Sum the inputs into a file that is rewritten only when their content
+# changes. The originals are no prerequisites, so that this never starts
+# the flow that makes them.
+$(sdc_dir)/inputs.sum: flat-force
+	@mkdir -p $(@D)
+	@for from in $(sdc_inputs); do [ -s "$$from" ] || { echo "sdc: FAIL missing input $$from"; exit 1; }; done
+	@sha256sum $(sdc_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sdc: inputs changed"; fi
+
+$(sdc_dir)/%/committed/groups.txt: $(sdc_dir)/inputs.sum $(sdc_scripts)/sdc.tcl $(wildcard constraints/*.sdc)
+	$(call sdc_run,$*,committed,constraints/$(call sdc_word,$*,1).$(call sdc_word,$*,2).sdc,$(@D))
+
+$(sdc_dir)/%/written/groups.txt: $(sdc_dir)/%/committed/groups.txt
+	$(call sdc_run,$*,written,$(sdc_dir)/sdc/$*.sdc,$(@D))
+.PRECIOUS: $(sdc_dir)/%/committed/groups.txt $(sdc_dir)/%/written/groups.txt
+
+# The check must fail on a written SDC whose hyp_ready budget is 0.5 ns
+# longer, on a missing group and on a file that sources the helper
+sdc_case_dir := build/handoff_sdc_case
+handoff-sdc-case: $(sdc_dir)/fsync_part.func.slow/committed/groups.txt
+	rm -rf $(sdc_case_dir)
+	@mkdir -p $(sdc_case_dir)
+	$(PYTHON_EXE) $(sdc_scripts)/bad_sdc.py $(sdc_dir)/sdc/fsync_part.func.slow.sdc $(sdc_case_dir)/fsync_part.func.slow.sdc hyp_ready 0.5
+	$(call sdc_run,fsync_part.func.slow,written,$(sdc_case_dir)/fsync_part.func.slow.sdc,$(sdc_case_dir)/written)
+	$(call flat_expect,$(PYTHON_EXE) $(sdc_scripts)/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --csv $(sdc_case_dir)/sdc_check.csv --session fsync_part func slow $(sdc_dir)/fsync_part.func.slow/committed $(sdc_case_dir)/written,\
+	  $(sdc_case_dir)/compare.log,fsync_part func slow from_hyp_ready setup setup: 5.8750 ns with the written SDC)
+	@mkdir -p $(sdc_case_dir)/missing
+	grep -v "^from_hyp_ready setup" $(sdc_dir)/fsync_part.func.slow/written/groups.txt > $(sdc_case_dir)/missing/groups.txt
+	@cp $(sdc_dir)/fsync_part.func.slow/written/endpoints.txt $(sdc_case_dir)/missing/endpoints.txt
+	$(call flat_expect,$(PYTHON_EXE) $(sdc_scripts)/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --csv $(sdc_case_dir)/missing.csv --session fsync_part func slow $(sdc_dir)/fsync_part.func.slow/committed $(sdc_case_dir)/missing,\
+	  $(sdc_case_dir)/missing.log,fsync_part func slow from_hyp_ready setup setup: no path with the written SDC)
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(sdc_dir)/sdc/fsync_part.func.slow.sdc; } > $(sdc_case_dir)/sourced.sdc
+	$(call flat_expect,$(call sdc_session,fsync_part.func.slow,written,$(sdc_case_dir)/sourced.sdc,$(sdc_case_dir)/sourced) \
+	  $(sdc_timer) $(sdc_scripts)/sdc.tcl,$(sdc_case_dir)/sourced.log,holds a line that is not plain SDC: source /opt/signoff/sdc.tcl)
+	@echo "sdc: the check failed the moved budget, the missing group and the sourced helper"
 
 # The gathering must stop on a sign-off report whose layout has changed
 # since, on one that failed, and on one left open on a row that is not a
@@ -22,13 +103,13 @@ handoff-case: layout-part layout-top
 	  $(handoff_case_dir)/opened/fsync_part $(handoff_case_dir)/opened/fsync_top
 	$(PYTHON_EXE) scripts/handoff/case.py $(HANDOFF_SIGNOFF_DIR) $(handoff_case_dir)
 	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
-	  --signoff $(handoff_case_dir)/changed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
+	  --signoff $(handoff_case_dir)/changed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --sdc $(sdc_dir),\
 	  $(handoff_case_dir)/changed.log,final.def changed after sign-off of fsync_part)
 	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
-	  --signoff $(handoff_case_dir)/failed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
+	  --signoff $(handoff_case_dir)/failed --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --sdc $(sdc_dir),\
 	  $(handoff_case_dir)/failed.log,sign-off of fsync_part in .* says FAIL)
 	$(call flat_expect,$(PYTHON_EXE) scripts/handoff/gather.py --out $(handoff_case_dir)/out --flow $(FLOW_BUILD) \
-	  --signoff $(handoff_case_dir)/opened --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast),\
+	  --signoff $(handoff_case_dir)/opened --slow $(flat_signoff_corner_slow) --fast $(flat_signoff_corner_fast) --sdc $(sdc_dir),\
 	  $(handoff_case_dir)/opened.log,OPEN on items that are not tool rows: gatesim synth/test=workload)
 	@echo "handoff: the gathering stopped on all three bad inputs"
 

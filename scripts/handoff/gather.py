@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--slow", required=True, help="sign-off's name of the slow corner")
     parser.add_argument("--fast", required=True, help="sign-off's name of the fast corner")
+    parser.add_argument("--sdc", required=True, help="the folder of the written constraints and their check")
     parser.add_argument("--docs", nargs="*", default=[])
     args = parser.parse_args()
 
@@ -111,16 +112,27 @@ def main():
             wanted.append((f"{flow}/{level}_{corner}.lib", f"{level}_{corner}.lib", layout_run))
         for corner, name in (("slow", args.slow), ("fast", args.fast)):
             wanted.append((f"{signoff}/parasitics/{name}.spef", f"{level}_{corner}.spef", signoff_run))
+        # The timer's plain constraints stand in for the committed ones,
+        # which need sign-off's helper
         for mode in ("func", "shift"):
-            wanted.append((f"constraints/{level}.{mode}.sdc", f"{level}.{mode}.sdc", "committed constraints"))
+            for corner in ("slow", "fast"):
+                wanted.append((f"{args.sdc}/sdc/{level}.{mode}.{corner}.sdc", f"{level}.{mode}.{corner}.sdc",
+                               f"written by the timer from {signoff} in sign-off's settings, {mode} mode, {corner} corner"))
         for source, name, run in wanted:
             files.append((source, os.path.join(level, name), run))
+    check = os.path.join(args.sdc, "sdc_check.csv")
+    files.append((check, "sdc_check.csv", "group slacks with the written and the committed constraints"))
     for path in args.docs:
         files.append((path, os.path.join("doc", os.path.basename(path)), "committed document"))
 
     for source, _, _ in files:
         if not os.path.isfile(source) or os.path.getsize(source) == 0:
             fail(f"missing or empty {source}")
+
+    with open(check, newline="") as file:
+        verdicts = [row.get("verdict") for row in csv.DictReader(file)]
+    if not verdicts or any(verdict != "ok" for verdict in verdicts):
+        fail(f"{check} holds {verdicts.count('ok')} rows within the tolerance out of {len(verdicts)}: run make handoff-sdc")
 
     if os.path.isdir(args.out):
         shutil.rmtree(args.out)
