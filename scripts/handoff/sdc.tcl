@@ -121,8 +121,16 @@ proc clock_name {clock} {
   return [get_name $clock]
 }
 
-# Group each endpoint's worst path by its port, or by its clocks when it
-# runs between registers
+proc keep {key end} {
+  set slack [get_property $end slack]
+  if {![dict exists $::worst $key] || $slack < [lindex [dict get $::worst $key] 0]} {
+    set start [get_full_name [get_property $end startpoint]]
+    dict set ::worst $key [list $slack $start [get_full_name [$end pin]]]
+  }
+}
+
+# Time every endpoint, and group the paths between registers by their
+# clocks
 set started [clock seconds]
 set worst {}
 set endpoints {}
@@ -130,22 +138,39 @@ foreach {side check} {max setup min hold} {
   foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
     set start [get_property $end startpoint]
     set finish [$end pin]
-    set launch [clock_name [get_property $end startpoint_clock]]
-    set capture [clock_name [$end target_clk]]
     set what [string map {" " _} [$end check_role]]
-    if {[$start is_top_level_port]} {
-      set group "from_[bus $start]"
-    } elseif {[$finish is_top_level_port]} {
-      set group "to_[bus $finish]"
-    } else {
-      set group "$launch>$capture"
+    if {![$start is_top_level_port] && ![$finish is_top_level_port]} {
+      set launch [clock_name [get_property $end startpoint_clock]]
+      keep [list "$launch>[clock_name [$end target_clk]]" $check $what] $end
     }
-    set slack [get_property $end slack]
-    set key [list $group $check $what]
-    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-      dict set worst $key [list $slack [get_full_name $start] [get_full_name $finish]]
+    lappend endpoints [format "%s %s %s %.4f" $check $what [get_full_name $finish] [get_property $end slack]]
+  }
+}
+
+# Group the paths from each input bus and to each output bus, so that
+# every port budget counts even where it sets no endpoint's worst path
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buses {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set direction [get_property $port direction]
+  if {$direction eq "input" && [get_full_name $port] in $clock_ports} {
+    continue
+  }
+  dict lappend buses [list $direction [bus $port]] $port
+}
+dict for {key ports} $buses {
+  lassign $key direction name
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set group [expr {$direction eq "input" ? "from_$name" : "to_$name"}]
+  foreach {delay check} {max setup min hold} {
+    foreach end [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      keep [list $group $check [string map {" " _} [$end check_role]]] $end
     }
-    lappend endpoints [format "%s %s %s %.4f" $check $what [get_full_name $finish] $slack]
   }
 }
 if {[dict size $worst] == 0} {
