@@ -289,8 +289,8 @@ the sign-off command can't judge (``tool:`` rows), which it lists in
 empty. For each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
-corners, sign-off's SPEF at the slow and fast corners and the SDC of both
-modes. ``MANIFEST.csv`` lists every file with its size, SHA-256, commit and
+corners, sign-off's SPEF at the slow and fast corners and a plain SDC of
+each mode at the slow and fast corners (section Constraints). ``MANIFEST.csv`` lists every file with its size, SHA-256, commit and
 the run it came from.
 
 Use ``fsync_top_slow.lib`` for setup, ``fsync_top_fast.lib`` for hold and
@@ -334,6 +334,83 @@ keeps 0.15 ns of hold margin of its own at its sample pins for the derates
 on the top's clock trunk, and flat timing leaves +0.275 ns of sample hold
 at the fast corner in functional mode and +0.229 ns in shift mode, so no
 extra hold margin is asked of you at the sample ports.
+
+Constraints
+-----------
+
+Time the block from the hand-off's SDC files, one for each level, mode and
+corner (``fsync_top.func.slow.sdc``, ``fsync_part.shift.fast.sdc`` and so
+on). The timer wrote each of them from the signed-off layout, with the
+block's constraints read as sign-off reads them after the clock tree, so
+they hold plain SDC commands with numbers and pin names only. The
+constraints in ``constraints/`` are the source of these files. They source
+the sign-off command's helper and depend on the flow's state and its
+environment, so your timer can't read them.
+
+Each file contains the clocks and generated clocks, their uncertainties,
+the 5% early and late derates, the case analysis of the mode, the driving
+cell and loads, the fanout limit of 8, the port budgets with their
+reference pins and the exceptions. It assumes the following:
+
+* propagated clocks, which the file sets on every clock
+* every input driven by ``sg13g2_buf_4`` (pin ``X``) and every output
+  loaded with 10 fF, as in sign-off
+* ``test_mode`` and ``scan_en`` held at 0 in functional mode, and both at 1
+  in shift mode
+* on-chip variation analysis with recovery, removal and clock gating checks
+  enabled, which are settings of the timer and not in the file
+* the routed netlist and SPEF of the same corner from the hand-off, and at
+  the top the partitions read as their Liberty views
+
+A port budget counts from the clock's mean arrival at the block's
+registers, which the file gives as a reference pin, the clock pin of the
+register nearest that mean at the file's corner. The samples at the top
+count from each partition's ``clk_d4`` pin instead. Because the nearest
+register differs between corners, the slow and fast files of a level and
+mode differ in their reference pins and in nothing else. Use each file at
+its own corner. If your timer takes one file per mode for every corner,
+note that the other corner's reference pins move the port slacks by up to
+about 22 ps (the partition's ``clk_core`` budgets at the slow corner with
+the fast file).
+
+The partition pins that the top's file names (``u_partN/clk_d4`` and the
+``cfg_ts_preset`` pins of the partitions) are pins of the partition views.
+A timer that reads the partitions flat sees them as hierarchical pins,
+so there the sample budgets need a reference behind the pin, as the
+project's flat timing takes.
+
+``make handoff`` writes the files and checks them with ``make
+handoff-sdc``. Sessions of the same timer on the same layout and
+parasitics time every endpoint once with the written file and once with
+the committed constraints in sign-off's settings, and the check fails on
+any slack more than 1 ps apart, on a group or endpoint found on one side
+only, and on a session that fails. A group holds the paths from one input
+bus, to one output bus, or between the registers of two clocks. It writes
+the table ``sdc_check.csv`` into the hand-off. ``make handoff-sdc-case``
+shows it failing on a file with the ``hyp_ready`` budget moved by 0.5 ns,
+on a missing group and on a file that sources the helper.
+
+On a copy of the release 1.2 run's build, with the scripts at commit
+``e1d8694``, the check found every group and endpoint equal to within
+0.1 ps, and the worst slacks equal sign-off's. The 16 sessions took 1 min
+54 s, four at a time. The table gives the worst setup and hold slack of
+each session and the largest gap between the two sides. OpenSTA alone,
+with the hand-off's routed netlists and SPEF in place of the databases,
+read every file without a warning and gave the same worst slacks. That
+reading was run once by hand and is not part of ``make handoff``.
+
+========= ===== ====== ====== ========= ========== ========= ========
+level     mode  corner groups endpoints setup (ns) hold (ns) gap (ps)
+========= ===== ====== ====== ========= ========== ========= ========
+partition func  slow   54     46,466    0.886      0.298     0.0
+partition func  fast   54     46,466    1.681      0.035     0.0
+partition shift slow   34     38,910    9.242      0.301     0.0
+partition shift fast   34     38,910    9.518      0.040     0.0
+top       func  slow   87     12,443    1.166      0.297     0.0
+top       func  fast   87     12,443    3.102      0.101     0.0
+top       shift slow   56     11,301    16.424     0.297     0.0
+top       shift fast   56     11,301    18.460     0.101     0.0
+========= ===== ====== ====== ========= ========== ========= ========
 
 Not checked
 -----------

@@ -123,7 +123,8 @@ Contents
   each level the GDS (the top merged with the partitions), DEF and
   database, the routed netlist, the LEF abstract, Liberty at the slow,
   typical and fast corners, sign-off's SPEF at the slow and fast corners
-  and the SDC of both modes, with a manifest of sizes, SHA-256 digests,
+  and a plain SDC of each mode at the slow and fast corners, written by
+  the timer from the signed-off layout, with a manifest of sizes, SHA-256 digests,
   commit and run, and ``OPEN.csv`` with the rows that sign-off left open
 * the specification, the interface description, the one-page clock note,
   the crossing table, the integration notes and the design review
