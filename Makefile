@@ -16,45 +16,91 @@ CI_DIR := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS ?= $(shell nproc)
+CI_TAIL ?= 40
 
-.PHONY: ci ci-function ci-flow ci-equivalence ci-early ci-floorplan
+# Split the cores between two lanes. The top's function checks take all
+# but an eighth of them (at least one), because their mutant runs make the
+# longest step and scale with the cores. The other steps follow one another
+# on the rest, so no two of them race on the flow's input sums.
+ci_side_jobs := $(shell echo $$(( $(CI_JOBS) / 8 > 1 ? $(CI_JOBS) / 8 : 1 )))
+ci_top_jobs := $(shell echo $$(( $(CI_JOBS) - $(ci_side_jobs) > 1 ? $(CI_JOBS) - $(ci_side_jobs) : 1 )))
+ci_make := --no-print-directory -j1 --no-keep-going THREADS=$(ci_side_jobs) FLOW_THREADS=$(ci_side_jobs)
+ci_side := ci-flow ci-floorplan ci-equivalence ci-early ci-function-part
 
+.PHONY: ci ci-case ci-function ci-function-part ci-function-top ci-flow ci-floorplan ci-equivalence ci-early
+
+# Run the top's function checks in the background beside the other steps,
+# cheap layout checks first. Each lane runs its own make, one job at a time.
 ci:
-	@echo "ci: step 1 of 5, function checks ($(CI_FUNCTION_CHECKS) at both levels, $(CI_TOP_CHECKS) at the top) at $$(date +%T)"
-	@$(MAKE) --no-print-directory ci-function
-	@echo "ci: step 2 of 5, partition synthesis and layout through global placement at $$(date +%T)"
-	@$(MAKE) --no-print-directory ci-flow
-	@echo "ci: step 3 of 5, placed partition against its RTL at $$(date +%T)"
-	@$(MAKE) --no-print-directory ci-equivalence
-	@echo "ci: step 4 of 5, early sign-off of both levels at $$(date +%T)"
-	@$(MAKE) --no-print-directory ci-early
-	@echo "ci: step 5 of 5, floorplan and scan targets at $$(date +%T)"
-	@$(MAKE) --no-print-directory ci-floorplan
-	@echo "ci: all steps passed at $$(date +%T)"
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.result
+	@echo "ci: started at $$(date +%T) on $(CI_JOBS) cores, $(ci_top_jobs) for the top's function checks and $(ci_side_jobs) for the other steps"
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 ci-function-top & top=$$!; \
+	$(MAKE) --no-print-directory -j1 --keep-going $(ci_side) || status=1; \
+	wait $$top || status=1; \
+	for step in ci-function-top $(ci_side); do \
+	  if [ -f $(CI_DIR)/$$step.result ]; then cat $(CI_DIR)/$$step.result; else echo "ci: $$step did not run"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL at $$(date +%T), see the steps above"; exit 1; fi; \
+	echo "ci: all steps passed at $$(date +%T)"
+
+# Run a step into its own log, with its start and end, and print the end
+# of the log if it fails: $(call ci_step,COMMANDS)
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $@ started at $$(date +%T)"
+	@start=$$(date +%s); begin=$$(date +%T); \
+	if ( $(1) ) > $(CI_DIR)/$@.log 2>&1; then \
+	  echo "ci: $@ passed in $$(( $$(date +%s) - start )) s, $$begin to $$(date +%T)" | tee $(CI_DIR)/$@.result; \
+	else \
+	  echo "ci: FAIL $@ after $$(( $$(date +%s) - start )) s, $$begin to $$(date +%T)" | tee $(CI_DIR)/$@.result; \
+	  tail -n $(CI_TAIL) $(CI_DIR)/$@.log | sed 's/^/$@| /'; \
+	  echo "ci: the whole log of $@ is $(CI_DIR)/$@.log"; exit 1; \
+	fi
+endef
 
 # The top's draw of mutants covers the partition's modules too, so
 # mutants and coverage run once, at the top
-ci-function:
-	signoff run signoff/fsync_part.toml -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/part_function
-	signoff run signoff/fsync_top.toml -j $(CI_JOBS) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function
+ci-function: ci-function-part ci-function-top
+
+ci-function-part:
+	$(call ci_step,signoff run signoff/fsync_part.toml -j $(ci_side_jobs) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/part_function)
+
+ci-function-top:
+	$(call ci_step,signoff run signoff/fsync_top.toml -j $(ci_top_jobs) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
 
 # The layout stages stop on an unconstrained endpoint, a constraint that
 # matches nothing, a macro out of place and a supply pin off the grid.
 ci-flow:
-	$(MAKE) synth-part
-	$(MAKE) $(FLOW_BUILD)/fsync_part/place.def
+	$(call ci_step,$(MAKE) $(ci_make) synth-part && $(MAKE) $(ci_make) $(FLOW_BUILD)/fsync_part/place.def)
 
-ci-equivalence:
-	$(MAKE) equivalence-placed
+ci-equivalence: ci-flow
+	$(call ci_step,$(MAKE) $(ci_make) equivalence-placed)
 
-ci-early:
-	$(MAKE) synth-top $(part_views)
-	signoff run signoff/fsync_part.toml --early $(FLOW_BUILD)/fsync_part/place.def --out $(CI_DIR)/early_part
-	signoff run signoff/fsync_top.toml --early $(SYNTH_DIR)/fsync_top/netlist.v --out $(CI_DIR)/early_top
+# The top's early run reads the partition's views, which need its routed layout
+ci-early: ci-flow
+	$(call ci_step,$(MAKE) $(ci_make) synth-top $(part_views) \
+	  && signoff run signoff/fsync_part.toml -j $(ci_side_jobs) --early $(FLOW_BUILD)/fsync_part/place.def --out $(CI_DIR)/early_part \
+	  && signoff run signoff/fsync_top.toml -j $(ci_side_jobs) --early $(SYNTH_DIR)/fsync_top/netlist.v --out $(CI_DIR)/early_top)
 
-ci-floorplan:
-	$(MAKE) $(FLOW_BUILD)/fsync_part/check.rpt
-	$(MAKE) flow-check-case
+ci-floorplan: ci-flow
+	$(call ci_step,$(MAKE) $(ci_make) $(FLOW_BUILD)/fsync_part/check.rpt && $(MAKE) $(ci_make) flow-check-case)
+
+# The parallel run must fail when one lane fails, show that step's log and
+# still finish the other lane. The top's checks are given a name that the
+# sign-off command refuses, and the partition's run only its lock check.
+ci_case_dir := $(CI_DIR)/case
+ci-case:
+	@rm -rf $(ci_case_dir) && mkdir -p $(ci_case_dir)
+	@if $(MAKE) --no-print-directory ci CI_DIR=$(ci_case_dir) ci_side=ci-function-part \
+	    CI_FUNCTION_CHECKS=lock CI_TOP_CHECKS=lock,no_such_check > $(ci_case_dir)/ci.log 2>&1; then \
+	  echo "ci: FAIL make ci passed with a failing step"; exit 1; fi
+	@for line in "ci: FAIL ci-function-top" "ci-function-top| SIGNOFF ERROR" "ci: ci-function-part passed" "ci: FAIL at "; do \
+	  grep -qF -- "$$line" $(ci_case_dir)/ci.log || { echo "ci: FAIL no \"$$line\" in $(ci_case_dir)/ci.log"; exit 1; }; \
+	done
+	@grep "^ci: " $(ci_case_dir)/ci.log
+	@echo "ci: make ci failed on the failing step and finished the other lane"
 
 # Sign-off of both levels from the committed sources, then the project's
 # own checks. Every step runs, and the target fails at the end if any did.
