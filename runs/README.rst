@@ -229,3 +229,13 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 236,815 (top cells), 741,222 (partition cells)
      - :doc:`release_1_2`
+   * - CI time on 7 cores: serial ``make ci`` at 7f0f746 in 5,293 s, of which the top's mutant check 4,784 s, and in two lanes at 71dda24 the second lane took 1,147 s while the top lane had not ended when recorded
+     - both
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci_time`

@@ -1,0 +1,100 @@
+CI time, serial and in two lanes
+================================
+
+``make ci`` ran its five steps one after another. It now runs the top's
+function checks (``ci-function-top``) in one lane and every other step in a
+second lane, one step after another, so that no two makes rewrite the
+flow's input sums at once. ``CI_JOBS`` gives the cores. The second lane gets
+an eighth of them (at least one) for the synthesis and layout tools, the
+early sign-off and the partition's function checks, and the top's checks
+get the rest. A failing step fails ``make ci`` once both lanes have ended,
+and the end of its log is printed (``make ci-case``).
+
+Both runs were ``.ci/run`` with ``CI_JOBS=7`` in a clean clone with an
+empty build folder, the first at ``7f0f746`` (the serial form, where the
+layout tools ran on their default of four threads and the early sign-off
+on the command's default) and the second at ``71dda24`` (the two lanes,
+six cores and one). Other work shared the 15 cores during both runs,
+among it two jobs with four threads each. The load average was about 7
+to 10 during the first run and about 20 during the second, so both times
+are longer than on an idle machine and the second more so.
+
+========================== ========================== ==========================
+step                       ``7f0f746``, serial (s)    ``71dda24``, two lanes (s)
+========================== ========================== ==========================
+partition function checks  225 (7 cores)              593 (1 core, lane 2)
+top function checks        4,785 (7 cores)            not ended (6 cores, lane 1)
+of which mutants           4,784                      not ended
+flow to global placement   51                         106 (lane 2)
+floorplan checks           under 1                    under 1 (lane 2)
+equivalence                16                         35 (lane 2)
+early sign-off and views   212                        413 (lane 2)
+``make ci``                5,293                      not ended
+========================== ========================== ==========================
+
+Neither form reaches the aim of 20 minutes on seven cores. The top's
+mutant check alone took 4,784 s, and it is the longest step in either
+form. Each of its 50 mutants repeats the bench's runs until one fails, and
+one pass of the ten runs costs about 457 s of one core (in the serial run
+the bench ended with "the runs took 457 s in all; over 40 s makes gatesim
+and mutants slow"). The bench time row of ``signoff/pending`` gives the
+cause: about 816 gated clocks that the simulator schedules, and a floor of
+21.6 ms of simulated time from the specified dead time and table fills.
+
+The second lane ended in 1,147 s, well before the first, so the two
+lanes remove the other steps (about 500 s in the serial run) from the
+critical path but give the mutant check one core fewer. On seven cores the
+two effects are of the same size. The layout steps take longer in the
+second lane because they run on one thread.
+
+The run in two lanes had not ended when this record was written. Its top
+lane passed the bench in 461 s and coverage in 498 s, against 350 s and
+445 s in the serial run, and began the mutants' runs about 18 minutes after
+its start, against 13 minutes in the serial run. At the serial run's rate
+with one core fewer, the mutant check alone would end near 80 minutes,
+which would make the two lanes no faster than the serial form on seven
+cores. That is an estimate from the serial run, not a measurement. On a
+machine with more cores the second lane stays on one core and its steps
+(1,147 s here) come off the critical path, while the mutant check loses a
+smaller share of the cores. Moving the top's bench and coverage into the
+second lane, with the mutant check alone in the first, would balance the
+lanes better, and was not tried.
+
+.. code-block:: text
+
+   ci: step 1 of 5, function checks (...) at 09:23:56
+   PASS  bench        15 of 15 items passed, 223 s
+   PASS  bench        14 of 14 items passed, 350 s
+           note: the runs took 457 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 4784 s
+   ci: step 2 of 5, partition synthesis and layout through global placement at 10:47:30
+   ci: step 3 of 5, placed partition against its RTL at 10:48:21
+   ci: step 4 of 5, early sign-off of both levels at 10:48:37
+   ci: step 5 of 5, floorplan and scan targets at 10:52:09
+   ci: all steps passed at 10:52:09
+   ci: make ci ended with status 0 after 5293 s
+
+.. code-block:: text
+
+   ci: started at 10:53:56 on 7 cores, 6 for the top's function checks and 1 for the other steps
+   ci: ci-flow started at 10:53:56
+   ci: ci-function-top started at 10:53:56
+   ci: ci-flow passed in 106 s, 10:53:56 to 10:55:42
+   ci: ci-floorplan passed in 0 s, 10:55:42 to 10:55:42
+   ci: ci-equivalence passed in 35 s, 10:55:42 to 10:56:17
+   ci: ci-early passed in 413 s, 10:56:17 to 11:03:10
+   ci: ci-function-part passed in 593 s, 11:03:10 to 11:13:03
+
+``make ci-case`` runs ``make ci`` with only the partition's lock check in
+the second lane and a check name that the sign-off command refuses in the
+first. It passed, since the run failed as below and the other lane ended.
+
+.. code-block:: text
+
+   ci: ci-function-part passed in 2 s, 10:53:54 to 10:53:56
+   ci: FAIL ci-function-top after 2 s, 10:53:54 to 10:53:56
+   ci-function-top| SIGNOFF ERROR: --only takes project, lock, function, ...
+   ci: the whole log of ci-function-top is build/ci/case/ci-function-top.log
+   ci: FAIL at 10:53:56, see the steps above
+   ci: make ci failed on the failing step and finished the other lane
