@@ -362,6 +362,12 @@ reference pins and the exceptions. It assumes the following:
 * the routed netlist and SPEF of the same corner from the hand-off, and at
   the top the partitions read as their Liberty views
 
+The fanout limit of 8 is the one that sign-off holds for this kit on
+every net, clock nets included and antenna diodes aside. It sets the 16,160
+cells of the four partitions' fanout trees and much of both clock trees,
+where no buffer drives more than eight sinks, so keep the limit when you
+time or repair nets that reach the block.
+
 A port budget counts from the clock's mean arrival at the block's
 registers, which the file gives as a reference pin, the clock pin of the
 register nearest that mean at the file's corner. The samples at the top
