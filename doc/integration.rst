@@ -396,10 +396,11 @@ the table ``sdc_check.csv`` into the hand-off. ``make handoff-sdc-case``
 shows it failing on a file with the ``hyp_ready`` budget moved by 0.5 ns,
 on a missing group and on a file that sources the helper.
 
-On a copy of the release 1.2 run's build, with the scripts at commit
-``e1d8694``, the check found every group and endpoint equal to within
-0.1 ps, and the worst slacks equal sign-off's. The 16 sessions took 1 min
-54 s, four at a time. The table gives the worst setup and hold slack of
+In the release 1.3 run (layouts of commit ``71f69dc``, ``make handoff`` at
+``14d7f1e``), the check found all 462 group slacks within 1 ps, and the
+worst slacks equal sign-off's. On a copy of the release 1.2 build, whose
+layouts are the same, every group and endpoint was equal to within 0.1 ps
+and the 16 sessions took 1 min 54 s, four at a time. The table gives the worst setup and hold slack of
 each session and the largest gap between the two sides. OpenSTA alone,
 with the hand-off's routed netlists and SPEF in place of the databases,
 read every file without a warning and gave the same worst slacks. That

@@ -1,7 +1,37 @@
 Release notes
 =============
 
-Release 1.2 of Ratlam-FSYNC is commit ``de4ba62``. One ``make signoff`` in
+Release 1.3 of Ratlam-FSYNC is commit ``71f69dc``. One ``make signoff`` in
+a clean clone of that commit, with an empty build folder and the locked
+limits compared, rebuilt both levels from the RTL with the same netlists
+and DEFs as release 1.2 (run record "Release 1.3 sign-off run at
+71f69dc"). It gave SIGNOFF PASS at ``fsync_part`` and at ``fsync_top``, and
+every check of the project's own passed. ``make handoff`` then gathered
+both levels with no open row. Release 1.2 is commit ``de4ba62``.
+
+Changes since release 1.2
+-------------------------
+
+The RTL, constraints, layout scripts and layouts are those of release 1.2,
+and so is every timing, power and cell figure.
+
+Bench
+   ``overlap`` holds a chunk request on its entry until the grant,
+   ``resets`` changes THRESHOLD bit 7 alone in reset and in mid-traffic,
+   and ``backpressure`` drains a full descriptor queue at 70% ``dsc_ready``.
+   The mutation checks now catch 28 of 30 and 15 of 20 in control at the
+   top, and 28 of 30 and 20 of 20 at the partition.
+
+Hand-off constraints
+   The hand-off holds a plain SDC for each level, mode and corner, written
+   by the timer from the signed-off layout with the reference pins and
+   budgets resolved. ``make handoff-sdc`` checks that it gives the same
+   worst slack in every path group as the committed constraints.
+
+CI
+   ``make ci`` runs the top's function checks beside the other steps.
+
+Release 1.2 is commit ``de4ba62``. One ``make signoff`` in
 a clean clone of that commit, with an empty build folder and the locked
 limits compared, rebuilt both levels from the RTL (run record "Release 1.2
 sign-off run at de4ba62"). It gave SIGNOFF PASS at ``fsync_part`` and at
@@ -130,7 +160,8 @@ Contents
   the crossing table, the integration notes and the design review
 
 ``make handoff`` gathers a level only after sign-off on exactly its files
-gave SIGNOFF PASS, or SIGNOFF OPEN on ``tool:`` rows alone. For release 1.2
+gave SIGNOFF PASS, or SIGNOFF OPEN on ``tool:`` rows alone. For release 1.3
+it gathered 33 files with an empty ``OPEN.csv``; for release 1.2
 it gathered 28 files, the four notes among them, with an empty
 ``OPEN.csv`` (28 files and the top's three rows for release 1.1).
 
@@ -177,17 +208,15 @@ Pending
 ============================== ============================================================
 item                           reason
 ============================== ============================================================
-bench run time                 The ten bench runs took 475 s at the partition and 406 s at
-                               the top in the release 1.2 run, on a slower machine than the
+bench run time                 The ten bench runs took 549 s at the partition and 335 s at
+                               the top in the release 1.3 run, on a slower machine than the
                                pending row's 206 to 226 s, against 40 s. About 816 gated
                                clocks are scheduled by the simulator, and the specified dead
                                time sets a floor of 21.6 ms of simulated time. The sign-off
                                command notes it and passes.
-mutants without a test         Three survivors at the top have no test, because the
-                               testbench is locked: the partition's chunk request held on
-                               its entry, bit 7 of the threshold copy inverted in the
-                               partition's configuration compare (new code of release 1.1),
-                               and the egress queue read issued beside a push.
+CI time                        ``make ci`` took 5,293 s serial and 5,499 s in two lanes on
+                               seven shared cores against 20 minutes; the top's mutant
+                               check is the critical path.
 ============================== ============================================================
 
 Not checked

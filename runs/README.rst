@@ -229,7 +229,17 @@ estimated parasitics and ideal clocks.
      - 0 (DRC clean)
      - 236,815 (top cells), 741,222 (partition cells)
      - :doc:`release_1_2`
-   * - CI time on 7 cores: serial ``make ci`` at 7f0f746 in 5,293 s, of which the top's mutant check 4,784 s, and in two lanes at 71dda24 the second lane took 1,147 s while the top lane had not ended when recorded
+   * - release 1.3 sign-off at 71f69dc: three bench cases for the former mutant misses (top 28/30 and 15/20, partition 28/30 and 20/20), same netlists and DEFs as 1.2 (PASS at both levels), hand-off with checked plain SDCs
+     - both
+     - sign-off
+     - 1.166 (top), 0.886 (partition)
+     - 0
+     - 0.101 (top), 0.034 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 236,815 (top cells), 741,222 (partition cells)
+     - :doc:`release_1_3`
+   * - CI time on 7 cores: serial ``make ci`` at 7f0f746 in 5,293 s, of which the top's mutant check 4,784 s, and in two lanes at 71dda24 in 5,499 s under about twice the load, the top lane the critical path; the second lane took 1,147 s
      - both
      - global placement (CI)
      - 

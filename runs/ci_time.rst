@@ -23,13 +23,13 @@ are longer than on an idle machine and the second more so.
 step                       ``7f0f746``, serial (s)    ``71dda24``, two lanes (s)
 ========================== ========================== ==========================
 partition function checks  225 (7 cores)              593 (1 core, lane 2)
-top function checks        4,785 (7 cores)            not ended (6 cores, lane 1)
-of which mutants           4,784                      not ended
+top function checks        4,785 (7 cores)            5,499 (6 cores, lane 1)
+of which mutants           4,784                      not split out in the log
 flow to global placement   51                         106 (lane 2)
 floorplan checks           under 1                    under 1 (lane 2)
 equivalence                16                         35 (lane 2)
 early sign-off and views   212                        413 (lane 2)
-``make ci``                5,293                      not ended
+``make ci``                5,293                      5,499
 ========================== ========================== ==========================
 
 Neither form reaches the aim of 20 minutes on seven cores. The top's
@@ -47,16 +47,17 @@ critical path but give the mutant check one core fewer. On seven cores the
 two effects are of the same size. The layout steps take longer in the
 second lane because they run on one thread.
 
-The run in two lanes had not ended when this record was written. Its top
+The run in two lanes ended at 12:25:35 after 5,499 s, 206 s longer than
+the serial run, with its top lane the critical path throughout. Its top
 lane passed the bench in 461 s and coverage in 498 s, against 350 s and
-445 s in the serial run, and began the mutants' runs about 18 minutes after
-its start, against 13 minutes in the serial run. At the serial run's rate
-with one core fewer, the mutant check alone would end near 80 minutes,
-which would make the two lanes no faster than the serial form on seven
-cores. That is an estimate from the serial run, not a measurement. On a
-machine with more cores the second lane stays on one core and its steps
-(1,147 s here) come off the critical path, while the mutant check loses a
-smaller share of the cores. Moving the top's bench and coverage into the
+445 s in the serial run, under a load average of about 20 against 7 to 10,
+since the release 1.3 sign-off run shared the machine from 10:44 on. The
+two figures therefore do not isolate the effect of the lanes. On seven
+cores the lanes remove the other steps (about 500 s in the serial run)
+from the critical path but give the mutant check one core fewer, and the
+two effects are of the same size. On a machine with more cores the second
+lane stays on one core and its steps (1,147 s here) come off the critical
+path, while the mutant check loses a smaller share of the cores. Moving the top's bench and coverage into the
 second lane, with the mutant check alone in the first, would balance the
 lanes better, and was not tried.
 
@@ -85,6 +86,9 @@ lanes better, and was not tried.
    ci: ci-equivalence passed in 35 s, 10:55:42 to 10:56:17
    ci: ci-early passed in 413 s, 10:56:17 to 11:03:10
    ci: ci-function-part passed in 593 s, 11:03:10 to 11:13:03
+   ci: ci-function-top passed in 5499 s, 10:53:56 to 12:25:35
+   ci: all steps passed at 12:25:35
+   ci: make ci ended with status 0 after 5499 s
 
 ``make ci-case`` runs ``make ci`` with only the partition's lock check in
 the second lane and a check name that the sign-off command refuses in the
