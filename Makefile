@@ -14,32 +14,34 @@ include scripts/power.mk
 
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
+CI_TOP_CHECKS ?= lock,design,bench,coverage
+CI_MUTANT_CHECKS ?= mutants
 CI_JOBS ?= $(shell nproc)
 CI_TAIL ?= 40
 
-# Split the cores between two lanes. The top's function checks take all
-# but an eighth of them (at least one), because their mutant runs make the
-# longest step and scale with the cores. The other steps follow one another
-# on the rest, so no two of them race on the flow's input sums.
-ci_side_jobs := $(shell echo $$(( $(CI_JOBS) / 8 > 1 ? $(CI_JOBS) / 8 : 1 )))
+# Split the cores between two lanes. The top's mutant check takes all but
+# a quarter of them (at least one), because it makes the longest step and
+# scales with the cores. The other steps, the top's bench and coverage
+# among them, follow one another on the rest, so no two of them race on the
+# flow's input sums.
+ci_side_jobs := $(shell echo $$(( $(CI_JOBS) / 4 > 1 ? $(CI_JOBS) / 4 : 1 )))
 ci_top_jobs := $(shell echo $$(( $(CI_JOBS) - $(ci_side_jobs) > 1 ? $(CI_JOBS) - $(ci_side_jobs) : 1 )))
 ci_make := --no-print-directory -j1 --no-keep-going THREADS=$(ci_side_jobs) FLOW_THREADS=$(ci_side_jobs)
-ci_side := ci-flow ci-floorplan ci-equivalence ci-early ci-function-part
+ci_side := ci-flow ci-floorplan ci-equivalence ci-early ci-function-part ci-function-top
 
-.PHONY: ci ci-case ci-function ci-function-part ci-function-top ci-flow ci-floorplan ci-equivalence ci-early
+.PHONY: ci ci-case ci-function ci-function-part ci-function-top ci-mutants-top ci-flow ci-floorplan ci-equivalence ci-early
 
-# Run the top's function checks in the background beside the other steps,
+# Run the top's mutant check in the background beside the other steps,
 # cheap layout checks first. Each lane runs its own make, one job at a time.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.result
-	@echo "ci: started at $$(date +%T) on $(CI_JOBS) cores, $(ci_top_jobs) for the top's function checks and $(ci_side_jobs) for the other steps"
+	@echo "ci: started at $$(date +%T) on $(CI_JOBS) cores, $(ci_top_jobs) for the top's mutant check and $(ci_side_jobs) for the other steps"
 	@status=0; \
-	$(MAKE) --no-print-directory -j1 ci-function-top & top=$$!; \
+	$(MAKE) --no-print-directory -j1 ci-mutants-top & top=$$!; \
 	$(MAKE) --no-print-directory -j1 --keep-going $(ci_side) || status=1; \
 	wait $$top || status=1; \
-	for step in ci-function-top $(ci_side); do \
+	for step in ci-mutants-top $(ci_side); do \
 	  if [ -f $(CI_DIR)/$$step.result ]; then cat $(CI_DIR)/$$step.result; else echo "ci: $$step did not run"; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL at $$(date +%T), see the steps above"; exit 1; fi; \
@@ -62,13 +64,16 @@ endef
 
 # The top's draw of mutants covers the partition's modules too, so
 # mutants and coverage run once, at the top
-ci-function: ci-function-part ci-function-top
+ci-function: ci-function-part ci-function-top ci-mutants-top
 
 ci-function-part:
 	$(call ci_step,signoff run signoff/fsync_part.toml -j $(ci_side_jobs) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/part_function)
 
 ci-function-top:
-	$(call ci_step,signoff run signoff/fsync_top.toml -j $(ci_top_jobs) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
+	$(call ci_step,signoff run signoff/fsync_top.toml -j $(ci_side_jobs) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
+
+ci-mutants-top:
+	$(call ci_step,signoff run signoff/fsync_top.toml -j $(ci_top_jobs) --only $(CI_MUTANT_CHECKS) --out $(CI_DIR)/top_mutants)
 
 # The layout stages stop on an unconstrained endpoint, a constraint that
 # matches nothing, a macro out of place and a supply pin off the grid.
@@ -94,9 +99,9 @@ ci_case_dir := $(CI_DIR)/case
 ci-case:
 	@rm -rf $(ci_case_dir) && mkdir -p $(ci_case_dir)
 	@if $(MAKE) --no-print-directory ci CI_DIR=$(ci_case_dir) ci_side=ci-function-part \
-	    CI_FUNCTION_CHECKS=lock CI_TOP_CHECKS=lock,no_such_check > $(ci_case_dir)/ci.log 2>&1; then \
+	    CI_FUNCTION_CHECKS=lock CI_MUTANT_CHECKS=lock,no_such_check > $(ci_case_dir)/ci.log 2>&1; then \
 	  echo "ci: FAIL make ci passed with a failing step"; exit 1; fi
-	@for line in "ci: FAIL ci-function-top" "ci-function-top| SIGNOFF ERROR" "ci: ci-function-part passed" "ci: FAIL at "; do \
+	@for line in "ci: FAIL ci-mutants-top" "ci-mutants-top| SIGNOFF ERROR" "ci: ci-function-part passed" "ci: FAIL at "; do \
 	  grep -qF -- "$$line" $(ci_case_dir)/ci.log || { echo "ci: FAIL no \"$$line\" in $(ci_case_dir)/ci.log"; exit 1; }; \
 	done
 	@grep "^ci: " $(ci_case_dir)/ci.log
