@@ -209,14 +209,19 @@ Pending
 item                           reason
 ============================== ============================================================
 bench run time                 The ten bench runs took 549 s at the partition and 335 s at
-                               the top in the release 1.3 run, on a slower machine than the
-                               pending row's 206 to 226 s, against 40 s. About 816 gated
+                               the top in the release 1.3 run on a loaded machine, and 227
+                               to 267 s in the CI runs at ``7a6d64d`` on an idle one,
+                               against 40 s. About 816 gated
                                clocks are scheduled by the simulator, and the specified dead
                                time sets a floor of 21.6 ms of simulated time. The sign-off
                                command notes it and passes.
 CI time                        ``make ci`` took 5,293 s serial and 5,499 s in two lanes on
                                seven shared cores against 20 minutes; the top's mutant
-                               check is the critical path.
+                               check is the critical path. After the release, with that
+                               check alone in its lane (``7a6d64d``), it took 1,555 s on
+                               an idle machine with 15 cores and 2,774 s with seven
+                               (run record "CI time, serial and in two lanes", section
+                               On an idle machine).
 ============================== ============================================================
 
 Not checked

@@ -249,3 +249,13 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`ci_time`
+   * - CI time on an idle machine: two lanes at d50f175 in 2,850 s and with the top's mutant check alone in the first lane at 7a6d64d in 2,774 s, both on 7 cores side by side; 1,555 s at 7a6d64d on 15 cores, the mutant check the critical path
+     - both
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci_time`

@@ -102,3 +102,94 @@ first. It passed, since the run failed as below and the other lane ended.
    ci: the whole log of ci-function-top is build/ci/case/ci-function-top.log
    ci: FAIL at 10:53:56, see the steps above
    ci: make ci failed on the failing step and finished the other lane
+
+
+On an idle machine
+------------------
+
+The machine was replaced after the release 1.3 run, and three more runs of
+``.ci/run`` were made on the new one, with 15 cores and nothing else
+running, each in a clean clone with an empty build folder and an empty
+HOME. Runs A and B ran side by side with ``CI_JOBS=7`` each (14 of the 15
+cores, load average about 12), A at ``d50f175`` with the top's function
+checks in the first lane, B at ``7a6d64d`` with the top's mutant check
+alone in the first lane and the top's bench and coverage added to the
+second lane, which now gets a quarter of the cores (``69ec030``). Run C,
+at ``7a6d64d`` with ``CI_JOBS=15`` (12 cores for the mutant check, 3 for
+the second lane), ran alone afterwards.
+
+=========================== ================== ================== ==================
+step                        A, ``d50f175``,    B, ``7a6d64d``,    C, ``7a6d64d``,
+                            7 cores (s)        7 cores (s)        15 cores (s)
+=========================== ================== ================== ==================
+flow to global placement    47 (lane 2)        50 (lane 2)        26 (lane 2)
+floorplan checks            under 1            1                  under 1
+equivalence                 16                 16                 8
+early sign-off and views    182                172                121
+partition function checks   316                329                203
+top bench and coverage      in lane 1          716 (lane 2)       264 (lane 2)
+top mutants                 2,850 (lane 1,     2,774 (lane 1)     1,555 (lane 1)
+                            with bench and
+                            coverage)
+``make ci``                 2,850              2,774              1,555
+=========================== ================== ================== ==================
+
+Moving the top's bench and coverage out of the first lane saved 76 s
+(2.7%) at seven cores, less than their 716 s in the second lane, because
+the sign-off command runs the bench, coverage and mutant checks of one run
+side by side: in A the bench and coverage only took cores from the mutant
+check for their first few minutes. With 15 cores ``make ci`` took 1,555 s,
+25.9 minutes, against the aim of 20. The second lane ended after 622 s,
+so the mutant check alone sets the time.
+
+The mutant check's logs in run C show where its time goes:
+
+* From 16:05:15 to 16:11:09 the command built the bench with the mutants
+  in it and ran the ten runs twice with no mutant on. This phase ends with
+  the ``backpressure`` run, which took 126 s and 119 s, one after the
+  other.
+* From 16:11:09 to 16:30:29 it ran the 52 drawn mutants (50 and two
+  redrawn), 12 at a time. Each mutant's runs go one after another, and a
+  caught mutant stops at its failing run; a survivor, or one that only
+  ``backpressure`` catches, runs all ten, which took about 420 s of one core
+  (the ``backpressure`` run alone 135 to 159 s). Five of the seven
+  survivors (94, 98, 101, 102, 106) and two of the six mutants that only
+  ``backpressure`` catches (104, 109) come at the end of the draw, so the
+  phase ends with several such passes in parallel; the last to end were
+  104, 31, 106 and 109.
+
+So the floor of the mutant check is about two passes of the bench and one
+pass of a survivor, about 13 minutes with any number of cores, and it
+falls only with the bench's own time: the bench time row of
+``signoff/pending`` gives its causes. In these runs the sign-off command
+noted that the ten runs took 227 to 267 s in all on this machine.
+
+.. code-block:: text
+
+   ci: started at 16:05:15 on 15 cores, 12 for the top's mutant check and 3 for the other steps
+   ci: ci-flow passed in 26 s, 16:05:15 to 16:05:41
+   ci: ci-floorplan passed in 0 s, 16:05:41 to 16:05:41
+   ci: ci-equivalence passed in 8 s, 16:05:41 to 16:05:49
+   ci: ci-early passed in 121 s, 16:05:49 to 16:07:50
+   ci: ci-function-part passed in 203 s, 16:07:50 to 16:11:13
+   ci: ci-function-top passed in 264 s, 16:11:13 to 16:15:37
+   ci: ci-mutants-top passed in 1555 s, 16:05:15 to 16:31:10
+   ci: all steps passed at 16:31:10
+   ci: make ci ended with status 0 after 1555 s
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 263 s
+           note: the runs took 227 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 243 s
+   PASS  mutants      2 of 2 items passed, 1552 s
+
+``make ci-case`` at ``7a6d64d`` failed the mutant lane on a check name that
+the sign-off command refuses and finished the other lane, as it should:
+
+.. code-block:: text
+
+   ci: FAIL ci-mutants-top after 1 s, 15:14:33 to 15:14:34
+   ci: ci-function-part passed in 0 s, 15:14:33 to 15:14:34
+   ci: FAIL at 15:14:34, see the steps above
+   ci: make ci failed on the failing step and finished the other lane
