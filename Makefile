@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
+include tools/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/antenna.mk
