@@ -10,7 +10,8 @@ specification unless the table says otherwise.
 
 Bench runs are named by their plusarg (``test=NAME``) in the top-level
 testbench. Flow runs are recorded in ``runs/``. A row marked planned has no
-covering test or run yet.
+covering test or run yet, and a row marked "fix written, run pending" waits
+for its covering run to pass.
 
 Any later change to the architecture is reviewed in the same way and added
 here.
@@ -226,3 +227,96 @@ Second review
        the age of a judgement so that the sweep can't free a slot early.
      - ``test=overlap``, ``test=wrap``
      - passes (bench, commit ca82a41)
+
+Review of the release 1.4 change
+--------------------------------
+
+The functional ECO of release 1.4 (STATUS.QUEUE_FULL and the ID revision,
+section Functional ECO of release 1.4 of the specification) was reviewed in
+the same way, against the requirements and the plan, by working cases
+through it. The release 1.4 bench is the committed bench with the ECO's
+patch applied, and the gate-level runs of ``fsync_top_eco`` run it on the
+edited netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 24 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With the queue full, ``presetn`` is pulsed alone. Every STATUS
+       synchronizer is reset with the register file, so the first read,
+       whose data is loaded at the second pclk edge after the release,
+       returns 0 in QUEUE_FULL while its synchronizer is still cleared, and
+       a second read back to back returns 0 too. A test that expects 1 in
+       the first access would fail, and the reset table gave SYNC_ERROR as kept
+       on ``presetn`` alone.
+     - medium
+     - The specification states that every STATUS bit reads 0 in reads
+       whose data is loaded at the second to fourth pclk edge after the
+       release, and its source in later reads. The reset table gives this
+       for all four bits.
+     - ``test=resets`` of the release 1.4 bench, ``presetn`` alone with the
+       queue full (reads 0, 0, then 1)
+     - fix written, run pending
+   * - R2
+     - A leaf of the TS_PRESET bank gate had fanout to spare, but that gate
+       opens only in reset and on TS_PRESET writes, so a synchronizer
+       there would never follow the queue. A leaf behind the egress data
+       gate would load ``queue_full`` only on pushes, and no push comes
+       while the queue is full.
+     - medium
+     - The new flops hang only on ungated branches, the synchronizer flops
+       on that of the existing STATUS synchronizers and ``queue_full`` on
+       that of the egress pointers.
+     - The sign-off command's equivalence check of ``fsync_top_eco``
+       against the resynthesized patched RTL, and the STATUS reads of the
+       release 1.4 bench on the ECO netlist (gate-level runs of
+       ``fsync_top_eco``)
+     - fix written, run pending
+   * - R3
+     - Fanout was counted in flops, and only on clock nets. A pclk leaf
+       with seven flops and one clock gate pin already drives eight loads,
+       and a new flop would make nine. Each new flop also joins a reset net and
+       the ``scan_en`` tree, either of which may already drive eight.
+     - medium
+     - At most eight loads of any kind on a net after each new connection,
+       and repair of fanout, slew and capacitance on every net that the
+       ECO joins.
+     - The sign-off command's electrical checks (fanout, slew,
+       capacitance) of ``fsync_top_eco``
+     - fix written, run pending
+   * - R4
+     - The frozen table kept the clock tree except the new sinks, although
+       a new leaf buffer was allowed. The ECO's own targets had no counts,
+       and no removed cell was listed, while moving the ID's address term
+       from read-data bit 0 to bit 1 removes a gate.
+     - medium
+     - The specification counts the change: 3 flops, at most 12 gates, 2
+       leaf buffers, 8 fanout buffers and 10 hold cells, at most 35 cells
+       added, at most 6 removed and each named, none moved, and rerouted
+       nets at most five times the touched nets. The leaf buffer, the
+       removed gates and the fillers stand under ``except`` in the frozen
+       table, each with its reason.
+     - The frozen check of ``fsync_top_eco`` and its goals
+     - fix written, run pending
+   * - R5
+     - When ``dsc_ready`` rises after a long stall, a read empties the
+       capture register and the next push refills the SRAM to 64 while the
+       port register drains. The queue then refuses with 65 held, and
+       QUEUE_FULL is 1 for one clk_d2 cycle with ``dsc_ready`` high. A
+       check that allows 1 only with 66 held and ``dsc_ready`` low would
+       fail, and the specification's "holds 66 descriptors before it refuses the
+       next" was wrong in the same case.
+     - medium
+     - QUEUE_FULL means that the SRAM holds 64. The specification says that
+       the queue refuses whenever it does, with 65 or 66 held in all, and
+       the bench allows the pulse at the start of a drain.
+     - The STATUS reads of ``test=backpressure`` in the release 1.4 bench,
+       on the RTL and on the ECO netlist
+     - fix written, run pending

@@ -5,7 +5,8 @@ This is what the SoC sees at the ports and registers of ``fsync_top``, and
 what a partition ``fsync_part`` sees at its own ports. Function and numbers
 are defined in the specification; this page gives the signals, the
 handshakes and the outcome wherever two requests can meet on one address or
-resource.
+resource. It describes release 1.4. Releases 1.0 to 1.3 differ only in the
+ID value and STATUS bit 3, as the register tables show.
 
 Top-level ports
 ---------------
@@ -66,8 +67,9 @@ Descriptors leave in the order in which the arbiter accepted them.
 APB
 ~~~
 
-The register file is an APB3 slave with zero wait states: ``apb_pready`` is
-high in every access phase while ``presetn`` is high. ``apb_prdata``,
+The register file is an APB3 slave with zero wait states: ``apb_pready``
+rises at the second pclk edge after ``presetn`` rises and is then high in
+every access phase. ``apb_prdata``,
 ``apb_pready`` and ``apb_pslverr`` come straight from flops. An access to an
 address not listed below reads 0, ignores the write and gives
 ``apb_pslverr`` high. Writes to read-only registers are ignored with no
@@ -83,13 +85,16 @@ listed read 0.
 ======= =============== ====== ================ ==================================================
 offset  register        access reset            fields
 ======= =============== ====== ================ ==================================================
-0x000   ID              RO     0x4653_0001      block identifier
+0x000   ID              RO     0x4653_0002      block identifier, [15:0] the revision: 2 from
+                                                release 1.4, 1 in releases 1.0 to 1.3
+                                                (0x4653_0001)
 0x004   CTRL            RW     0x0000_0001      [0] ENABLE: hit decisions allowed
 0x008   THRESHOLD       RW     0x0000_0060      [7:0] threshold ``T`` of the normalized score, in 1/8
 0x00C   DC_SHIFT        RW     0x0000_0006      [3:0] DC tracking shift ``k``
 0x010   PHR_CHECK       RW     0x07FF_0004      [4:0] HAMMING_MAX, [26:16] MAX_LENGTH
 0x014   TS_PRESET       RW     0x0000_0000      [27:0] timestamp loaded when the core family leaves reset
-0x018   STATUS          RO     0x0000_0000      [0] SYNC_ERROR, [1] CONFIG_VALID, [2] CORE_RESET
+0x018   STATUS          RO     0x0000_0000      [0] SYNC_ERROR, [1] CONFIG_VALID, [2] CORE_RESET,
+                                                [3] QUEUE_FULL from release 1.4 (0 before)
 0x020   HITS            RO     0                hits entered into the hypothesis tables
 0x024   TABLE_DROPS     RO     0                hits dropped on a full hypothesis table
 0x028   PHR_FAILS       RO     0                frames failing the PHR checks
@@ -101,10 +106,41 @@ offset  register        access reset            fields
 
 The counters are 32 bits, wrap, count in clk_d2, and are cleared by
 ``rst_n``. They read as snapshots, refreshed by a free-running loop; all seven
-are taken in one clk_d2 cycle, so they agree with each other. ``STATUS`` bits
-cross into pclk through two-flop synchronizers. CONFIG_VALID is 1 once the
-configuration copy has completed since the last ``rst_n`` release, and
-CORE_RESET is 1 while the core family is in reset.
+are taken in one clk_d2 cycle, so they agree with each other.
+
+Status bits
+~~~~~~~~~~~
+
+=== ============ ================================================ ==================
+bit field        reads 1                                          releases
+=== ============ ================================================ ==================
+0   SYNC_ERROR   after a ``div_sync`` that disagrees with the     all
+                 divider, until the next ``rst_n``
+1   CONFIG_VALID once the configuration copy has completed        all
+                 since the last ``rst_n`` release
+2   CORE_RESET   while the core family is in reset                all
+3   QUEUE_FULL   while the queue's SRAM holds 64 descriptors      1.4 (0 in 1.0 to 1.3)
+=== ============ ================================================ ==================
+
+Every STATUS bit is a level that crosses into pclk through a two-flop
+synchronizer, clocked by pclk and reset with the register file. QUEUE_FULL
+is taken from a clk_d2 register behind the queue, so it lags the queue by
+one clk_d2 period and two pclk cycles. It is not sticky, and it reads 0
+while the core family is in reset, because the queue is then empty.
+
+While ``dsc_ready`` is held low, QUEUE_FULL reads 1 once the queue has
+filled and until the SoC drains it. Note that it can also pulse at the start
+of a drain. When ``dsc_ready`` rises after a long stall, a push can refill
+the SRAM to 64 in the cycle after a read, with 65 descriptors held, and
+QUEUE_FULL is then 1 for a single clk_d2 cycle with ``dsc_ready`` high. The
+synchronizer may or may not catch that pulse, so a read at the start of a
+drain can return either value.
+
+After ``presetn`` alone every STATUS bit reads 0 in the reads whose data is
+loaded at the second to fourth pclk edge after ``presetn`` rises, because
+the synchronizers restart from 0 with the register file. These are the
+first two reads when you make them back to back. Later reads return the
+source. Bits 2:0 behave so in every release, and bit 3 from release 1.4.
 
 Partition ports
 ---------------
@@ -165,7 +201,8 @@ Record with the store full              ``hyp_ready`` stays low, the partition h
 Two table entries waiting for a chunk   the lower entry reads in this slot, the other in a
 in one slot                             later slot of the same eight rounds
 Queue full with ``dsc_ready`` low       the arbiter waits; frames stay in the store; stale
-                                        frames (2^15 U after their start) are dropped
+                                        frames (2^15 U after their start) are dropped;
+                                        from release 1.4 ``STATUS.QUEUE_FULL`` reads 1
 ``div_sync`` after release, agreeing    no effect
 ``div_sync`` after release, disagreeing ignored, ``STATUS.SYNC_ERROR`` set
 No ``div_sync`` after ``rst_n`` rises   the core family stays in reset

@@ -24,6 +24,11 @@ Normal operation follows a sample from the port to the descriptor. Every
 number that verification needs is given once, in the section of the unit that
 owns it. Ports and registers are in the interface description.
 
+This is the specification of release 1.4. Its function differs from that of
+releases 1.0 to 1.3 only in the ID value and STATUS bit 3, which release 1.4
+adds to the routed top of release 1.3 as a functional ECO (section
+Functional ECO of release 1.4).
+
 .. contents::
    :local:
    :depth: 1
@@ -349,10 +354,13 @@ Descriptor queue
 ----------------
 
 Accepted descriptors enter a 64-entry queue (64x64 SRAM) and leave on the
-``dsc_*`` port (valid/ready, timed against ``dsc_clk``). With its capture and
-port registers the queue holds 66 descriptors before it refuses the next. A full queue stops
-the arbiter, which then stops the decoder, the store and in the end the
-partitions, whose tables fill and drop hits.
+``dsc_*`` port (valid/ready, timed against ``dsc_clk``). The queue refuses
+the next descriptor whenever its SRAM holds 64, which is 65 or 66
+descriptors in all with the capture and port registers. It holds 66 when
+``dsc_ready`` has been low for long enough, and 65 when a push refills the
+SRAM in the cycle after a read at the start of a drain. This holds in every
+release. A full queue stops the arbiter, which then stops the decoder, the
+store and in the end the partitions, whose tables fill and drop hits.
 
 ====== ======= ======================================================
 bits   width   field
@@ -388,6 +396,44 @@ low, or before the ``rst_n`` pulse that is to load it.
 
 The event counters live in clk_d2 and reach pclk as snapshots over a loop of
 the same kind. All counters of one snapshot are taken in one clk_d2 cycle.
+
+Identification and status
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x4653_0002 from release 1.4 and 0x4653_0001 in releases 1.0
+to 1.3. Bits 15:0 are the revision.
+
+Each STATUS bit is a level of the core family, taken into pclk by a
+two-flop synchronizer (``fsync_sync2``) that is clocked by the register
+file's clock and reset with the register file.
+
+=== ============ =========================================== ======== ============
+bit field        source                                      clock    releases
+=== ============ =========================================== ======== ============
+0   SYNC_ERROR   sticky flag of the divider                  clk_core all
+1   CONFIG_VALID valid flag of the clk_core shadow registers clk_core all
+2   CORE_RESET   reset state of the core family              clk_core all
+3   QUEUE_FULL   ``queue_full`` in the egress                clk_d2   1.4
+=== ============ =========================================== ======== ============
+
+``queue_full`` is a clk_d2 register in the egress, cleared by ``rst_n``,
+that loads the inverse of the queue's ready at every clk_d2 edge, so it is 1
+while the queue's SRAM holds 64 descriptors. QUEUE_FULL is a level, not a
+sticky bit, and lags the queue by one clk_d2 period and two pclk cycles. It
+reads 0 while the core family is in reset, because the queue is then empty.
+In releases 1.0 to 1.3 STATUS bit 3 reads 0.
+
+The synchronizer ``u_queue_full_sync`` in the register file is the
+crossing from clk_d2 to pclk that release 1.4 adds. The constraints already
+bound every path from clk_d2 to pclk to one pclk period without a hold
+check, so they cover it unchanged.
+
+Because every STATUS synchronizer is reset with the register file, each
+bit reads 0 after ``presetn`` alone in the reads whose data is loaded at
+the second to fourth pclk edge after ``presetn`` rises (the first two
+back-to-back reads), and its source in later reads. The first read that
+can complete has its data loaded at the second edge, because
+``apb_pready`` rises there.
 
 Clocks
 ------
@@ -464,11 +510,21 @@ event counters (clk_d2)       cleared                                keep counti
 configuration shadow          invalid until the next copy            takes the defaults at the next copy
 configuration bank (pclk)     kept                                   defaults
 counter snapshots (pclk)      show 0 after the next loop             0, then refreshed
-``STATUS.SYNC_ERROR``         cleared                                kept (core flag)
+``STATUS.SYNC_ERROR``         cleared                                0 at first, then the flag
+``STATUS.CONFIG_VALID``       0 until the first copy after the       0 at first, then the flag
+                              release
+``STATUS.CORE_RESET``         1 until the core family leaves reset   0 at first, then the state
+``STATUS.QUEUE_FULL`` (1.4)   0, the queue is emptied                0 at first, then the queue
 APB port                      answers normally                       ``pready`` low, no transfer
 sample ports                  ignored until ``R + 4`` and then the   accepted
                               next ``smp_first``
 ============================= ====================================== ==========================
+
+"0 at first" means the reads whose data is loaded at the second to fourth
+pclk edge after ``presetn`` rises, as the section Identification and status
+gives it. The STATUS rows hold with the synchronizers' lag of two pclk
+cycles. The QUEUE_FULL row belongs to release 1.4, and in releases 1.0 to
+1.3 bit 3 reads 0 throughout.
 
 Test modes
 ----------
@@ -955,3 +1011,78 @@ partition  2.0%    21.6 mV
 top        1.0%    10.8 mV
 total      3.0%    32.4 mV
 ========== ======= ==========
+
+Functional ECO of release 1.4
+-----------------------------
+
+The top of release 1.4 is the routed top of release 1.3 with
+``queue_full``, ``u_queue_full_sync``, STATUS bit 3 and the ID revision 2
+added by a functional ECO, and its partition is that of release 1.3. The
+partitions, the constraints and the committed RTL and flow scripts stay as
+they are, so make still rebuilds release 1.3 of both levels from the
+committed files. The edited top is signed off as the level
+``fsync_top_eco``.
+
+The changes of the RTL, the testbench and the model are patches in
+``eco/queue_full/``. ``make eco`` applies them to a copy under
+``build/eco/queue_full/`` and synthesizes the patched RTL with the frozen
+synthesis script. That netlist is not laid out. It is the reference against
+which the edited top is proved equivalent.
+
+The script ``flow/fsync_top/eco.tcl`` edits the routed top database of
+release 1.3 and finds every object by query:
+
+#. Add three scan flops: ``queue_full`` in the egress and the two stages of
+   ``u_queue_full_sync`` in the register file.
+#. Add the address decode and read-data gates of STATUS bit 3 and ID bits
+   1:0 in front of the ``apb_prdata`` flops, reusing the decode nets that
+   the netlist already has, and remove the read-data gates whose function
+   changes.
+#. Place the new cells in free sites beside the register file and the
+   egress. Filler cells are taken out only where a new cell stands, and no
+   existing logic cell is moved.
+#. Stitch the new flops into the top's own scan segment, next to flops of
+   the same clock.
+#. Connect each new flop to a clock leaf, as described below.
+#. Repair fanout, slew and capacitance on every net that the ECO joins,
+   and repair hold on the new paths only.
+#. Route the touched nets incrementally, global and detailed, then put
+   filler cells in the gaps, extract, and write the views and the GDS.
+
+Each new flop takes its clock from a leaf of an ungated branch. The
+synchronizer flops use a leaf of the pclk branch that clocks the existing
+STATUS synchronizers, and ``queue_full`` a leaf of the clk_d2 branch of the
+egress pointers. A leaf behind one of the design's own clock gates (the
+TS_PRESET and threshold bank gates, or the egress data gate) is never used,
+because it would stop the new flop between enables. A leaf is used only if
+it drives at most eight loads of any kind after the new connection, clock
+gates and macros counted. Where no such leaf is near, one leaf buffer is
+added on that branch, at most one a clock.
+
+The ECO is held to the counts below, which are the goals of
+``fsync_top_eco``.
+
+============================================== ===========================
+change                                         limit
+============================================== ===========================
+scan flops added                               3
+gates of the address decode and bits 3, 1, 0   at most 12
+leaf clock buffers added                       at most 2
+buffers added by fanout repair                 at most 8, on the reset and ``scan_en``
+                                               nets that the new flops join
+hold cells added                               at most 10
+cells added in all                             at most 35
+read-data gates removed, each named            at most 6, fillers aside
+existing cells moved                           0
+nets rerouted                                  at most 5 times the nets
+                                               that the ECO touches
+============================================== ===========================
+
+The router may also reroute neighbours of a touched net, which the limit on
+rerouted nets allows for. The sign-off configuration of ``fsync_top_eco``
+includes the top's locked limits and the same partition macro, reads the
+patched RTL, bench and netlist, and lists the new crossing. Its frozen table
+starts from the routed top of release 1.3 and keeps the ports, pins, pin
+order, outline, placement and clock tree. The new sinks, a new leaf buffer,
+the removed read-data gates and the fillers under new cells are its only
+exceptions, each with its reason.
