@@ -29,9 +29,9 @@ CI_TAIL ?= 40
 ci_side_jobs := $(shell echo $$(( $(CI_JOBS) / 4 > 1 ? $(CI_JOBS) / 4 : 1 )))
 ci_top_jobs := $(shell echo $$(( $(CI_JOBS) - $(ci_side_jobs) > 1 ? $(CI_JOBS) - $(ci_side_jobs) : 1 )))
 ci_make := --no-print-directory -j1 --no-keep-going THREADS=$(ci_side_jobs) FLOW_THREADS=$(ci_side_jobs)
-ci_side := ci-flow ci-floorplan ci-equivalence ci-early ci-function-part ci-function-top
+ci_side := ci-flow ci-floorplan ci-equivalence ci-early ci-function-part ci-function-top ci-function-eco
 
-.PHONY: ci ci-case ci-function ci-function-part ci-function-top ci-mutants-top ci-flow ci-floorplan ci-equivalence ci-early
+.PHONY: ci ci-case ci-function ci-function-part ci-function-top ci-function-eco ci-mutants-top ci-flow ci-floorplan ci-equivalence ci-early
 
 # Run the top's mutant check in the background beside the other steps,
 # cheap layout checks first. Each lane runs its own make, one job at a time.
@@ -73,6 +73,10 @@ ci-function-part:
 
 ci-function-top:
 	$(call ci_step,signoff run signoff/fsync_top.toml -j $(ci_side_jobs) --only $(CI_TOP_CHECKS) --out $(CI_DIR)/top_function)
+
+# The ECO's patched copy of the RTL, bench and model, with the same checks
+ci-function-eco:
+	$(call ci_step,$(MAKE) --no-print-directory eco-copy && signoff run signoff/fsync_top_eco.toml -j $(ci_side_jobs) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/eco_function)
 
 ci-mutants-top:
 	$(call ci_step,signoff run signoff/fsync_top.toml -j $(ci_top_jobs) --only $(CI_MUTANT_CHECKS) --out $(CI_DIR)/top_mutants)
@@ -119,12 +123,13 @@ SIGNOFF_OPTIONS ?=
 routed_netlists := SCAN_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v SCAN_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v \
   XCHECK_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v XCHECK_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v
 signoff_steps := \
-  "layout of both levels|$(MAKE) --no-print-directory layout-part layout-top FLOW_THREADS=$(SIGNOFF_JOBS)" \
+  "layout of both levels and the ECO|$(MAKE) --no-print-directory layout-part layout-top eco FLOW_THREADS=$(SIGNOFF_JOBS)" \
   "antennas across the partition edge, in the background|rm -f $(ANTENNA_DIR)/*.lyrdb $(ANTENNA_DIR)/*.txt && $(MAKE) --no-print-directory -j 2 $(antenna_layouts_made) antenna-strict antenna-strict-case ANTENNA_THREADS=3" \
   "floorplan targets on the routed layouts|$(MAKE) --no-print-directory layout-check layout-check-case" \
   "feed points up to date|$(MAKE) --no-print-directory power-sources && git diff --exit-code signoff/fsync_top.sources.toml" \
   "sign-off of fsync_part|signoff run signoff/fsync_part.toml -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_OPTIONS)" \
   "sign-off of fsync_top|signoff run signoff/fsync_top.toml -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_OPTIONS)" \
+  "sign-off of fsync_top_eco|signoff run signoff/fsync_top_eco.toml -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_OPTIONS)" \
   "input port loads on sign-off's wires|$(MAKE) --no-print-directory port-loads port-loads-case" \
   "scan shift on the routed netlists|$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-cases $(routed_netlists)" \
   "four-state reset check on the routed netlists|$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case $(routed_netlists)" \

@@ -58,13 +58,12 @@ $(eco_top)/fsync_top_%.lib: $(eco_top)/views.sum
 $(eco_top)/final.png: $(eco_top)/final.def flow/picture.tcl
 	FLOW_LEVEL=fsync_top FLOW_OUT=$(eco_top) FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_WIRES=1 $(picture)
 
-# The new cells beside the register file and the egress, marked
-ECO_CELLS := eco_* u_egress.queue_full* u_regs.u_queue_full_sync*
+# The new cells beside the register file and the egress, filled
 ECO_REGS_AREA ?= 1170 2415 1250 2465
 ECO_EGRESS_AREA ?= 1660 2440 1720 2490
-eco_picture = FLOW_LEVEL=fsync_top FLOW_OUT=$(eco_top) FLOW_PART_DIR=$(part) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$< \
-  FLOW_PICTURE_WIRES=1 FLOW_PICTURE_CELLS="$(ECO_CELLS)" FLOW_PICTURE_WIDTH=800 $(picture)
-$(eco_top)/eco_regs.png: $(eco_top)/final.def flow/picture.tcl
-	FLOW_PICTURE=$@ FLOW_PICTURE_AREA="$(ECO_REGS_AREA)" $(eco_picture)
-$(eco_top)/eco_egress.png: $(eco_top)/final.def flow/picture.tcl
-	FLOW_PICTURE=$@ FLOW_PICTURE_AREA="$(ECO_EGRESS_AREA)" $(eco_picture)
+eco_picture = $(PYTHON_EXE) flow/eco_picture.py --def $< --lef $(kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  --mark 'eco_*' --mark 'u_egress.queue_full*' --mark 'u_regs.u_queue_full_sync*' --skip 'sg13g2_fill*' --out $@
+$(eco_top)/eco_regs.png: $(eco_top)/final.def flow/eco_picture.py
+	$(eco_picture) --area $(ECO_REGS_AREA)
+$(eco_top)/eco_egress.png: $(eco_top)/final.def flow/eco_picture.py
+	$(eco_picture) --area $(ECO_EGRESS_AREA)
