@@ -67,3 +67,21 @@ $(eco_top)/eco_regs.png: $(eco_top)/final.def flow/eco_picture.py
 	$(eco_picture) --area $(ECO_REGS_AREA)
 $(eco_top)/eco_egress.png: $(eco_top)/final.def flow/eco_picture.py
 	$(eco_picture) --area $(ECO_EGRESS_AREA)
+
+# Slack of the new paths and the new flops' clock leaves, on sign-off's
+# parasitics of the ECO'd top, one corner and mode a session
+ECO_SIGNOFF_DIR ?= build/signoff/fsync_top_eco
+eco_path_reports := $(foreach mode,func shift,$(foreach corner,slow fast,$(eco_top)/reports/eco_paths_$(mode)_$(corner).txt))
+eco_spef_slow := slow_1p08V_125C
+eco_spef_fast := fast_1p32V_m40C
+
+.PHONY: eco-paths
+eco-paths: $(eco_path_reports)
+	cat $^
+
+$(eco_top)/reports/eco_paths_%.txt: $(eco_top)/final.odb scripts/eco/paths.tcl $(part_views)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	ECO_MODE=$$mode ECO_CORNER=$$corner ECO_ODB=$< ECO_REPORT=$@ FLOW_SDC=constraints/fsync_top.$$mode.sdc \
+	  ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$( [ $$corner = slow ] && echo $(eco_spef_slow) || echo $(eco_spef_fast) ).spef \
+	  FLOW_OUT=$(eco_top)/paths FLOW_THREADS=2 FLOW_PART_DIR=$(part) \
+	  $(call pnr_run,scripts/eco/paths.tcl,$(eco_top)/paths_$*.log)

@@ -739,6 +739,33 @@ foreach net $touched_nets {
 stop_on_failures eco
 note "[llength $touched_nets] nets touched, none over a fanout of $fanout_limit"
 
+# Repair hold on the new paths only: a delay cell ahead of each new or
+# moved endpoint that misses hold on the placed wires
+set hold_master sg13g2_dlygate4sd1_1
+set endpoints {}
+foreach flop [list $queue_full $sync_stage $sync_out $prdata0 $prdata1 $prdata3] {
+  lappend endpoints [$flop findITerm D]
+}
+estimate_parasitics -placement
+set hold_cells 0
+foreach iterm $endpoints {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF" || $slack >= 0.0} {
+    continue
+  }
+  set delay [new_cell $hold_master eco_hold_[incr hold_cells]]
+  set delayed [new_net eco_hold_${hold_cells}_net]
+  connect $delay A [$iterm getNet]
+  connect $delay X $delayed
+  connect [$iterm getInst] [[$iterm getMTerm] getName] $delayed
+  set box [[$iterm getInst] getBBox]
+  place_free $delay [$box xCenter] [$box yCenter]
+  note [format "hold %.3f ns at %s, delay cell %s added" $slack [get_full_name $pin] [$delay getName]]
+}
+note "$hold_cells hold cells on the new paths"
+connect_supplies
+
 # Route the touched nets again
 
 foreach net $touched_nets {
