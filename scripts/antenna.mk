@@ -3,6 +3,7 @@
 ANTENNA_THREADS ?= 4
 ANTENNA_TOLERANCE ?= 220
 ANTENNA_DIR := build/antenna
+ANTENNA_LEVELS ?= fsync_part fsync_top
 antenna_kit_deck := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 antenna_summary := python3 scripts/antenna/summary.py --tolerance $(ANTENNA_TOLERANCE)
 
@@ -17,7 +18,7 @@ antenna_run = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) 
 # revisits the flow's stages
 antenna_layouts_made := $(foreach file,$(part)/final.gds $(part)/fsync_part.lef $(top)/final.def $(top)/final.gds,-o $(file))
 
-antenna-strict: $(ANTENNA_DIR)/fsync_part.txt $(ANTENNA_DIR)/fsync_top.txt
+antenna-strict: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_DIR)/$(level).txt)
 	@cat $^ | grep "^antenna "
 
 # Build the stricter deck from the installed kit
@@ -28,7 +29,7 @@ $(ANTENNA_DIR)/fsync_part.lyrdb: $(part)/final.gds $(ANTENNA_DIR)/strict.drc
 	@echo "antenna: fsync_part from $< at $$(date +%T)"
 	$(call antenna_run,$<,fsync_part,$(ANTENNA_DIR)/fsync_part)
 
-$(ANTENNA_DIR)/fsync_top.lyrdb: $(top)/final.gds $(ANTENNA_DIR)/strict.drc
+$(ANTENNA_DIR)/fsync_top.lyrdb: $(TOP_LAYOUT_DIR)/final.gds $(ANTENNA_DIR)/strict.drc
 	@echo "antenna: fsync_top from $< at $$(date +%T)"
 	$(call antenna_run,$<,fsync_top,$(ANTENNA_DIR)/fsync_top)
 
@@ -38,9 +39,9 @@ $(ANTENNA_DIR)/%.txt: $(ANTENNA_DIR)/%.lyrdb scripts/antenna/summary.py
 
 # The check must fail on the routed top with its partition diodes taken out
 antenna_bad := $(ANTENNA_DIR)/no_partition_diodes
-antenna-strict-case: $(ANTENNA_DIR)/strict.drc scripts/antenna/summary.py scripts/antenna/drop_diodes.py $(top)/final.def $(part)/final.gds
+antenna-strict-case: $(ANTENNA_DIR)/strict.drc scripts/antenna/summary.py scripts/antenna/drop_diodes.py $(TOP_LAYOUT_DIR)/final.def $(part)/final.gds
 	@mkdir -p $(antenna_bad)
-	python3 scripts/antenna/drop_diodes.py --def $(top)/final.def --out $(antenna_bad)/final.def
+	python3 scripts/antenna/drop_diodes.py --def $(TOP_LAYOUT_DIR)/final.def --out $(antenna_bad)/final.def
 	$(call merge_gds,$(antenna_bad)/final.def,fsync_top,$(top_srams),--lef $(part)/fsync_part.lef --gds $(part)/final.gds,$(antenna_bad)/final.gds)
 	$(call antenna_run,$(antenna_bad)/final.gds,fsync_top,$(antenna_bad)/fsync_top)
 	@if $(antenna_summary) --report $(antenna_bad)/fsync_top.lyrdb --level fsync_top --out $(antenna_bad)/fsync_top.txt; then \

@@ -3,6 +3,8 @@
 include tools/checks.mk
 
 CHECKS_DIR := build/checks
+TOP_LAYOUT_DIR ?= $(FLOW_BUILD)/fsync_top
+TOP_SIGNOFF_LEVEL ?= fsync_top
 CHECK_TIMEOUT ?= 1800
 CHECK_SEED ?= 1
 SCAN_PART_NETLIST ?= build/flow/fsync_part/place.v
@@ -84,8 +86,8 @@ reset-xcheck-case:
 
 # Input port loads of the routed top, on sign-off's slow-corner wires
 LOADS_LIMIT_FF ?= 50
-LOADS_NETLIST ?= build/flow/fsync_top/final.v
-LOADS_SPEF ?= build/signoff/fsync_top/parasitics/slow_1p08V_125C.spef
+LOADS_NETLIST ?= $(TOP_LAYOUT_DIR)/final.v
+LOADS_SPEF ?= build/signoff/$(TOP_SIGNOFF_LEVEL)/parasitics/slow_1p08V_125C.spef
 LOADS_PART_VIEW ?= build/flow/fsync_part/fsync_part_slow.lib
 loads_env = LOADS_LIMIT_FF=$(LOADS_LIMIT_FF) LOADS_NETLIST=$(LOADS_NETLIST) LOADS_PART_VIEW=$(LOADS_PART_VIEW)
 

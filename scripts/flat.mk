@@ -16,13 +16,19 @@ flat_limits := FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) FLAT_MAX_SKEW=$(FLAT_MAX_SKEW) F
 
 # Netlist and parasitics of a level from each source:
 # $(call flat_netlist_SOURCE,LEVEL) and $(call flat_spef_SOURCE,LEVEL,CORNER)
+# The top's layout folder and sign-off run follow TOP_LAYOUT_DIR and
+# TOP_SIGNOFF_LEVEL, while its module stays fsync_top.
 FLAT_SIGNOFF_DIR ?= build/signoff
 flat_signoff_corner_slow := slow_1p08V_125C
 flat_signoff_corner_fast := fast_1p32V_m40C
-flat_netlist_signoff = $(FLAT_SIGNOFF_DIR)/$(1)/layout/final.v
-flat_spef_signoff = $(FLAT_SIGNOFF_DIR)/$(1)/parasitics/$(flat_signoff_corner_$(2)).spef
-flat_netlist_flow = build/flow/$(1)/final.v
-flat_spef_flow = build/flow/$(1)/final.spef
+flat_signoff_level_fsync_part := fsync_part
+flat_signoff_level_fsync_top = $(TOP_SIGNOFF_LEVEL)
+flat_layout_fsync_part := build/flow/fsync_part
+flat_layout_fsync_top = $(TOP_LAYOUT_DIR)
+flat_netlist_signoff = $(FLAT_SIGNOFF_DIR)/$(flat_signoff_level_$(1))/layout/final.v
+flat_spef_signoff = $(FLAT_SIGNOFF_DIR)/$(flat_signoff_level_$(1))/parasitics/$(flat_signoff_corner_$(2)).spef
+flat_netlist_flow = $(flat_layout_$(1))/final.v
+flat_spef_flow = $(flat_layout_$(1))/final.spef
 flat_level_source_fsync_part := $(FLAT_PART_SOURCE)
 flat_level_source_fsync_top := $(FLAT_TOP_SOURCE)
 

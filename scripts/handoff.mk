@@ -18,20 +18,22 @@ handoff: layout-part layout-top handoff-sdc
 HANDOFF_SDC_JOBS ?= 4
 HANDOFF_SDC_THREADS ?= 1
 HANDOFF_SDC_TOLERANCE ?= 0.001
-sdc_dir := build/handoff_sdc
+HANDOFF_SDC_DIR := build/handoff_sdc
+sdc_dir := $(HANDOFF_SDC_DIR)
 sdc_scripts := scripts/handoff
 sdc_sessions := $(foreach level,fsync_part fsync_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(level).$(mode).$(corner))))
 sdc_timer := openroad -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit
-sdc_inputs := $(foreach level,fsync_part fsync_top,$(HANDOFF_SIGNOFF_DIR)/$(level)/layout/final.odb \
-  $(foreach corner,slow fast,$(HANDOFF_SIGNOFF_DIR)/$(level)/parasitics/$(flat_signoff_corner_$(corner)).spef)) \
+sdc_signoff = $(HANDOFF_SIGNOFF_DIR)/$(flat_signoff_level_$(1))
+sdc_inputs := $(foreach level,fsync_part fsync_top,$(call sdc_signoff,$(level))/layout/final.odb \
+  $(foreach corner,slow fast,$(call sdc_signoff,$(level))/parasitics/$(flat_signoff_corner_$(corner)).spef)) \
   $(foreach corner,slow fast,$(FLOW_BUILD)/fsync_part/fsync_part_$(corner).lib) /opt/signoff/sdc.tcl
 
 # Session environment: $(call sdc_session,LEVEL.MODE.CORNER,KIND,SDC,OUT)
 sdc_word = $(word $(2),$(subst ., ,$(1)))
 sdc_session = SDC_LEVEL=$(call sdc_word,$(1),1) SDC_MODE=$(call sdc_word,$(1),2) SDC_CORNER=$(call sdc_word,$(1),3) \
   SDC_KIND=$(2) SDC_FILE=$(3) SDC_OUT=$(4) SDC_WRITE=$(sdc_dir)/sdc/$(1).sdc \
-  SDC_LAYOUT=$(HANDOFF_SIGNOFF_DIR)/$(call sdc_word,$(1),1)/layout/final.odb \
-  SDC_SPEF=$(HANDOFF_SIGNOFF_DIR)/$(call sdc_word,$(1),1)/parasitics/$(flat_signoff_corner_$(call sdc_word,$(1),3)).spef \
+  SDC_LAYOUT=$(call sdc_signoff,$(call sdc_word,$(1),1))/layout/final.odb \
+  SDC_SPEF=$(call sdc_signoff,$(call sdc_word,$(1),1))/parasitics/$(flat_signoff_corner_$(call sdc_word,$(1),3)).spef \
   $(if $(filter fsync_top,$(call sdc_word,$(1),1)),SDC_BLOCK_LIB=$(FLOW_BUILD)/fsync_part/fsync_part_$(call sdc_word,$(1),3).lib)
 
 # Run one session and stop on its failure: $(call sdc_run,LEVEL.MODE.CORNER,KIND,SDC,OUT)
@@ -72,7 +74,7 @@ $(sdc_dir)/%/written/groups.txt: $(sdc_dir)/%/committed/groups.txt
 
 # The check must fail on a written SDC whose hyp_ready budget is 0.5 ns
 # longer, on a missing group and on a file that sources the helper
-sdc_case_dir := build/handoff_sdc_case
+sdc_case_dir := $(HANDOFF_SDC_DIR)_case
 handoff-sdc-case: $(sdc_dir)/fsync_part.func.slow/committed/groups.txt
 	rm -rf $(sdc_case_dir)
 	@mkdir -p $(sdc_case_dir)
@@ -116,10 +118,11 @@ handoff-case: layout-part layout-top
 # Read-back of the top's views: flat timing of the routed top against the
 # views around a wrapper, both with the interface budgets at the pins
 VIEW_LIMIT ?= 0.020
+VIEW_DIR := build/views
 view_scripts := scripts/view_check
-view_run := build/views/$(flat_name)
+view_run := $(VIEW_DIR)/$(flat_name)
 view_corners := slow fast
-view_inputs = VIEW_CORNER=$(1) VIEW_LEF=$(top)/fsync_top.lef VIEW_NETLIST=$(top)/final.v \
+view_inputs = VIEW_CORNER=$(1) VIEW_LEF=$(TOP_LAYOUT_DIR)/fsync_top.lef VIEW_NETLIST=$(TOP_LAYOUT_DIR)/final.v \
   VIEW_LATENCY=$(view_run)/$(1)/flat/latency.txt
 view_reader := openroad -no_init -threads $(FLAT_THREADS) -exit
 
@@ -136,22 +139,22 @@ $(view_run)/%/flat/groups.txt: $(flat_copies)/digests.txt $(view_scripts)/flat.t
 	  || { echo "views: FAIL flat session $* ended with status $$?, see $(@D)/session.log"; exit 1; }
 	@test -s $@ || { echo "views: FAIL no $@"; exit 1; }
 
-$(view_run)/%/view/groups.txt: $(view_run)/%/flat/groups.txt $(top)/fsync_top.lef $(top)/fsync_top_%.lib $(top)/final.v \
+$(view_run)/%/view/groups.txt: $(view_run)/%/flat/groups.txt $(TOP_LAYOUT_DIR)/fsync_top.lef $(TOP_LAYOUT_DIR)/fsync_top_%.lib $(TOP_LAYOUT_DIR)/final.v \
     $(view_scripts)/view.tcl $(view_scripts)/groups.tcl $(view_scripts)/budgets.tcl
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call view_inputs,$*) VIEW_LIB=$(top)/fsync_top_$*.lib VIEW_OUT=$(@D) \
+	$(call view_inputs,$*) VIEW_LIB=$(TOP_LAYOUT_DIR)/fsync_top_$*.lib VIEW_OUT=$(@D) \
 	  timeout $(FLAT_SESSION_LIMIT) $(view_reader) $(view_scripts)/view.tcl > $(@D)/session.log 2>&1 \
 	  || { echo "views: FAIL view session $* ended with status $$?, see $(@D)/session.log"; exit 1; }
 	@test -s $@ || { echo "views: FAIL no $@"; exit 1; }
 
 # The read-back must fail on a view whose hold constraints read 50 ps short,
 # and on a groups file with a missing group
-view_case_dir := build/views/cases
+view_case_dir := $(VIEW_DIR)/cases
 view-check-case: $(view_run)/fast/flat/groups.txt $(view_run)/fast/view/groups.txt
 	rm -rf $(view_case_dir)
 	@mkdir -p $(view_case_dir)/hold
-	$(PYTHON_EXE) $(view_scripts)/bad_view.py $(top)/fsync_top_fast.lib $(view_case_dir)/hold/fsync_top_fast.lib 0.05
+	$(PYTHON_EXE) $(view_scripts)/bad_view.py $(TOP_LAYOUT_DIR)/fsync_top_fast.lib $(view_case_dir)/hold/fsync_top_fast.lib 0.05
 	$(call view_inputs,fast) VIEW_LIB=$(view_case_dir)/hold/fsync_top_fast.lib VIEW_OUT=$(view_case_dir)/hold \
 	  timeout $(FLAT_SESSION_LIMIT) $(view_reader) $(view_scripts)/view.tcl > $(view_case_dir)/hold/session.log 2>&1
 	$(call flat_expect,$(PYTHON_EXE) $(view_scripts)/compare.py --limit $(VIEW_LIMIT) --csv $(view_case_dir)/hold.csv \
