@@ -72,25 +72,28 @@ $(sdc_dir)/%/written/groups.txt: $(sdc_dir)/%/committed/groups.txt
 	$(call sdc_run,$*,written,$(sdc_dir)/sdc/$*.sdc,$(@D))
 .PRECIOUS: $(sdc_dir)/%/committed/groups.txt $(sdc_dir)/%/written/groups.txt
 
-# The check must fail on a written SDC whose hyp_ready budget is 0.5 ns
+# The check must fail on a written SDC whose budget of one input is 0.5 ns
 # longer, on a missing group and on a file that sources the helper
 sdc_case_dir := $(HANDOFF_SDC_DIR)_case
-handoff-sdc-case: $(sdc_dir)/fsync_part.func.slow/committed/groups.txt
+SDC_CASE_SESSION ?= fsync_part.func.slow
+SDC_CASE_PORT ?= hyp_ready
+sdc_case_words := $(subst ., ,$(SDC_CASE_SESSION))
+handoff-sdc-case: $(sdc_dir)/$(SDC_CASE_SESSION)/committed/groups.txt
 	rm -rf $(sdc_case_dir)
 	@mkdir -p $(sdc_case_dir)
-	$(PYTHON_EXE) $(sdc_scripts)/bad_sdc.py $(sdc_dir)/sdc/fsync_part.func.slow.sdc $(sdc_case_dir)/fsync_part.func.slow.sdc hyp_ready 0.5
-	$(call sdc_run,fsync_part.func.slow,written,$(sdc_case_dir)/fsync_part.func.slow.sdc,$(sdc_case_dir)/written)
+	$(PYTHON_EXE) $(sdc_scripts)/bad_sdc.py $(sdc_dir)/sdc/$(SDC_CASE_SESSION).sdc $(sdc_case_dir)/$(SDC_CASE_SESSION).sdc $(SDC_CASE_PORT) 0.5
+	$(call sdc_run,$(SDC_CASE_SESSION),written,$(sdc_case_dir)/$(SDC_CASE_SESSION).sdc,$(sdc_case_dir)/written)
 	$(call flat_expect,$(PYTHON_EXE) $(sdc_scripts)/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --csv $(sdc_case_dir)/sdc_check.csv --session fsync_part func slow $(sdc_dir)/fsync_part.func.slow/committed $(sdc_case_dir)/written,\
-	  $(sdc_case_dir)/compare.log,fsync_part func slow from_hyp_ready setup setup: .* ns with the written SDC|from_hyp_ready .* -0.5000 FAIL)
+	  --csv $(sdc_case_dir)/sdc_check.csv --session $(sdc_case_words) $(sdc_dir)/$(SDC_CASE_SESSION)/committed $(sdc_case_dir)/written,\
+	  $(sdc_case_dir)/compare.log,$(sdc_case_words) from_$(SDC_CASE_PORT) setup setup: .* ns with the written SDC|from_$(SDC_CASE_PORT) .* -0.5000 FAIL)
 	@mkdir -p $(sdc_case_dir)/missing
-	grep -v "^from_hyp_ready setup" $(sdc_dir)/fsync_part.func.slow/written/groups.txt > $(sdc_case_dir)/missing/groups.txt
-	@cp $(sdc_dir)/fsync_part.func.slow/written/endpoints.txt $(sdc_case_dir)/missing/endpoints.txt
+	grep -v "^from_$(SDC_CASE_PORT) setup" $(sdc_dir)/$(SDC_CASE_SESSION)/written/groups.txt > $(sdc_case_dir)/missing/groups.txt
+	@cp $(sdc_dir)/$(SDC_CASE_SESSION)/written/endpoints.txt $(sdc_case_dir)/missing/endpoints.txt
 	$(call flat_expect,$(PYTHON_EXE) $(sdc_scripts)/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --csv $(sdc_case_dir)/missing.csv --session fsync_part func slow $(sdc_dir)/fsync_part.func.slow/committed $(sdc_case_dir)/missing,\
-	  $(sdc_case_dir)/missing.log,fsync_part func slow from_hyp_ready setup setup: no path with the written SDC)
-	@{ echo "source /opt/signoff/sdc.tcl"; cat $(sdc_dir)/sdc/fsync_part.func.slow.sdc; } > $(sdc_case_dir)/sourced.sdc
-	$(call flat_expect,$(call sdc_session,fsync_part.func.slow,written,$(sdc_case_dir)/sourced.sdc,$(sdc_case_dir)/sourced) \
+	  --csv $(sdc_case_dir)/missing.csv --session $(sdc_case_words) $(sdc_dir)/$(SDC_CASE_SESSION)/committed $(sdc_case_dir)/missing,\
+	  $(sdc_case_dir)/missing.log,$(sdc_case_words) from_$(SDC_CASE_PORT) setup setup: no path with the written SDC)
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(sdc_dir)/sdc/$(SDC_CASE_SESSION).sdc; } > $(sdc_case_dir)/sourced.sdc
+	$(call flat_expect,$(call sdc_session,$(SDC_CASE_SESSION),written,$(sdc_case_dir)/sourced.sdc,$(sdc_case_dir)/sourced) \
 	  $(sdc_timer) $(sdc_scripts)/sdc.tcl,$(sdc_case_dir)/sourced.log,holds a line that is not plain SDC: source /opt/signoff/sdc.tcl)
 	@echo "sdc: the check failed the moved budget, the missing group and the sourced helper"
 
