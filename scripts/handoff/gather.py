@@ -53,8 +53,8 @@ def open_rows(report):
 
 # A level's sign-off run counts with a pass on the layout that is here, or
 # with OPEN where every open item is a tool row of the pending list
-def signed_off(level, signoff_dir, flow_dir):
-    report_path = os.path.join(signoff_dir, level, "report.json")
+def signed_off(level, signoff, layout):
+    report_path = os.path.join(signoff, "report.json")
     if not os.path.isfile(report_path):
         fail(f"no sign-off report of {level} at {report_path}: run make signoff first")
     with open(report_path) as file:
@@ -69,7 +69,7 @@ def signed_off(level, signoff_dir, flow_dir):
     elif verdict != "PASS":
         fail(f"sign-off of {level} in {report_path} says {verdict}, not PASS")
     inputs = report.get("inputs") or {}
-    if not any(path.startswith(f"{flow_dir}/{level}/final.") for path in inputs):
+    if not any(path.startswith(f"{layout}/final.") for path in inputs):
         fail(f"{report_path} names no layout of {level} among its inputs")
     for path, value in inputs.items():
         if not os.path.isfile(path):
@@ -88,19 +88,26 @@ def main():
     parser.add_argument("--fast", required=True, help="sign-off's name of the fast corner")
     parser.add_argument("--sdc", required=True, help="the folder of the written constraints and their check")
     parser.add_argument("--docs", nargs="*", default=[])
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's layout folder, if not FLOW/LEVEL")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="a level's sign-off run, if not SIGNOFF/LEVEL")
     args = parser.parse_args()
+    layouts = dict(item.split("=", 1) for item in args.layout)
+    runs = dict(item.split("=", 1) for item in args.run)
 
     here = commit()
     files = []
     tool_rows = []
     for level in ("fsync_part", "fsync_top"):
-        report = signed_off(level, args.signoff, args.flow)
+        flow = layouts.get(level, os.path.join(args.flow, level))
+        run = runs.get(level, level)
+        signoff = os.path.join(args.signoff, run)
+        report = signed_off(level, signoff, flow)
         if report["verdict"] == "OPEN":
             tool_rows += [(level, check, item, reason) for check, item, reason in open_rows(report)]
-        flow = os.path.join(args.flow, level)
-        signoff = os.path.join(args.signoff, level)
         layout_run = f"layout flow, {flow}"
-        signoff_run = f"sign-off of {level}, verdict {report['verdict']}, {signoff}"
+        signoff_run = f"sign-off of {run}, verdict {report['verdict']}, {signoff}"
         wanted = [
             (f"{flow}/final.gds", f"{level}.gds", layout_run),
             (f"{flow}/final.def", f"{level}.def", layout_run),
