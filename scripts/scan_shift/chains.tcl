@@ -1,9 +1,10 @@
 # Scan chain tracer
 
-set usage "usage: tclsh chains.tcl -top MODULE -out DIR ?-fault cut|enable|reset? NETLIST ..."
+set usage "usage: tclsh chains.tcl -top MODULE -out DIR ?-fault cut|enable|reset? ?-at FLOP? NETLIST ..."
 set top ""
 set out_dir ""
 set fault ""
+set fault_at ""
 set netlists {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set word [lindex $argv $index]
@@ -11,6 +12,7 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
     -top {set top [lindex $argv [incr index]]}
     -out {set out_dir [lindex $argv [incr index]]}
     -fault {set fault [lindex $argv [incr index]]}
+    -at {set fault_at [lindex $argv [incr index]]}
     default {lappend netlists $word}
   }
 }
@@ -40,7 +42,8 @@ proc fail {text} {
 
 # Break one link, one scan enable or the reset bypass in a copy of the
 # first netlist. The link and the enable are those of the thousandth scan
-# flop in the file, which sits well inside some chain.
+# flop in the file, which sits well inside some chain, or of the first
+# scan flop whose name holds the -at text.
 proc apply_fault {kind text} {
   set statements [split $text ";"]
   set target -1
@@ -49,6 +52,11 @@ proc apply_fault {kind text} {
   foreach statement $statements {
     if {$kind eq "reset"} {
       if {[regexp {^\s*sg13g2_mux2_\d+\s+\\u_reset_bypass\.u_cell\s} $statement]} {
+        set target $index
+        break
+      }
+    } elseif {$::fault_at ne ""} {
+      if {[regexp {^\s*sg13g2_sdf\S+\s+(\S+)} $statement -> name] && [string first $::fault_at $name] >= 0} {
         set target $index
         break
       }
