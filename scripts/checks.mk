@@ -11,6 +11,7 @@ SCAN_PART_NETLIST ?= build/flow/fsync_part/place.v
 SCAN_TOP_NETLIST ?= build/flow/fsync_top/place.v
 XCHECK_TOP_NETLIST ?= build/synth/fsync_top/netlist.v
 XCHECK_PART_NETLIST ?= build/synth/fsync_part/netlist.v
+XCHECK_READS ?= no
 check_sim ?= $(error no simulator: scripts/checks.mk must include tools/checks.mk)
 checks_makefile := $(firstword $(MAKEFILE_LIST))
 
@@ -71,10 +72,15 @@ scan-shift-cases:
 scan-shift-case:
 	$(call scan_shift,fsync_part,$(CHECKS_DIR)/scan_case_$(CASE_FAULT),$(SCAN_PART_NETLIST),$(CASE_FAULT))
 
+# With XCHECK_READS=yes the testbench also reads STATUS and ID over APB
+# and fails on any unknown bit of apb_prdata
+xcheck_files = $(strip $(if $(filter yes,$(XCHECK_READS)),+define+XCHECK_READS) rtl/fsync_pkg.sv $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST))
+
 reset-xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
-	$(call check_list,$(CHECKS_DIR)/xcheck,rtl/fsync_pkg.sv $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST),scripts/reset_xcheck/reset_xcheck_tb.sv)
+	$(call check_list,$(CHECKS_DIR)/xcheck,$(xcheck_files),scripts/reset_xcheck/reset_xcheck_tb.sv)
 	$(call check_run,reset_xcheck_tb,$(CHECKS_DIR)/xcheck,xcheck: PASS no control output)
+	$(if $(filter yes,$(XCHECK_READS)),@grep "^xcheck: PASS apb_prdata" $(CHECKS_DIR)/xcheck/sim.log)
 
 # Take the reset off one bit of the partitions' record queue tail
 reset-xcheck-case:

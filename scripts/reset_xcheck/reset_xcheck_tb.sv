@@ -21,6 +21,9 @@ module reset_xcheck_tb;
   logic [7:0]  smp_data [PARTITIONS];
   logic        smp_valid [PARTITIONS];
   logic        smp_first [PARTITIONS];
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
   wire         dsc_clk;
   wire  [63:0] dsc_data;
   wire         dsc_valid;
@@ -55,9 +58,9 @@ module reset_xcheck_tb;
     .dsc_ready(1'b1),
     .pclk(pclk),
     .presetn(presetn),
-    .apb_paddr(12'd0),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
     .apb_pwrite(1'b0),
     .apb_pwdata(32'd0),
     .apb_prdata(apb_prdata),
@@ -142,6 +145,71 @@ module reset_xcheck_tb;
     end
   endtask
 
+`ifdef XCHECK_READS
+  // Register reads after the presetn release: STATUS back to back, then ID,
+  // then STATUS every few pclk cycles while the traffic runs
+  localparam int FIRST_READS = 4;
+  localparam int READ_GAP_EDGES = 16;
+  bit traffic_done;
+  int reads;
+  int read_unknown;
+  int reads_with_unknown;
+  logic [31:0] last_status;
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    apb_paddr = address;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (apb_pready !== 1'b1) begin
+      @(negedge pclk);
+    end
+    value = apb_prdata;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Count every unknown bit of apb_prdata in a read
+  task automatic judge_read(input string name, input logic [31:0] value);
+    int unknown_bits;
+    reads++;
+    unknown_bits = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (value[bit_index] === 1'bx || value[bit_index] === 1'bz) begin
+        unknown_bits++;
+        if (reads_with_unknown < 3) begin
+          $display("xcheck: FAIL %s bit %0d unknown in the read at %0.2f ns", name, bit_index, $realtime / 1ns);
+        end
+      end
+    end
+    if (unknown_bits > 0) begin
+      reads_with_unknown++;
+      read_unknown += unknown_bits;
+    end
+  endtask
+
+  task automatic read_registers();
+    logic [31:0] value;
+    for (int count = 0; count < FIRST_READS; count++) begin
+      apb_read(12'h018, value);
+      judge_read("STATUS", value);
+      $display("xcheck: read STATUS %h at %0.2f ns", value, $realtime / 1ns);
+      last_status = value;
+    end
+    apb_read(12'h000, value);
+    judge_read("ID", value);
+    $display("xcheck: read ID %h at %0.2f ns", value, $realtime / 1ns);
+    while (!traffic_done) begin
+      repeat (READ_GAP_EDGES) @(negedge pclk);
+      apb_read(12'h018, value);
+      judge_read("STATUS", value);
+      last_status = value;
+    end
+  endtask
+`endif
+
   int failures;
   longint sync_edge;
 
@@ -172,6 +240,11 @@ module reset_xcheck_tb;
     presetn = 1'b1;
     apb_armed = 1'b1;
     $display("xcheck: presetn released at %0.2f ns", $realtime / 1ns);
+`ifdef XCHECK_READS
+    fork
+      read_registers();
+    join_none
+`endif
 
     // Run sample traffic with APB idle
     do begin
@@ -179,6 +252,10 @@ module reset_xcheck_tb;
     end while ((edge_count - sync_edge) % 4 != 1);
     drive_samples(RUN_SLOTS);
     $display("xcheck: ran %0d clk_d4 cycles of traffic, up to edge %0d", RUN_SLOTS, edge_count);
+`ifdef XCHECK_READS
+    traffic_done = 1'b1;
+    repeat (2 * READ_GAP_EDGES) @(negedge pclk);
+`endif
 
     // Sum up
     failures = 0;
@@ -193,6 +270,17 @@ module reset_xcheck_tb;
         $display("xcheck: PASS %s known from %0.2f ns on", names[index], known_at[index] / 1ns);
       end
     end
+`ifdef XCHECK_READS
+    if (read_unknown > 0) begin
+      failures++;
+      $display("xcheck: FAIL apb_prdata unknown in %0d bits of %0d of %0d reads", read_unknown, reads_with_unknown, reads);
+    end else if (reads <= FIRST_READS + 1) begin
+      failures++;
+      $display("xcheck: FAIL only %0d register reads completed", reads);
+    end else begin
+      $display("xcheck: PASS apb_prdata known in all %0d reads, STATUS bit 3 last read %b", reads, last_status[3]);
+    end
+`endif
     if (failures > 0) begin
       $fatal(1, "xcheck: FAIL %0d signals unknown after reset", failures);
     end
