@@ -11,6 +11,7 @@ include scripts/flat.mk
 include scripts/antenna.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/eco.mk
 
 # Continuous integration
 
