@@ -135,7 +135,9 @@ signoff_steps := \
   "scan shift on the routed netlists|$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-cases $(routed_netlists)" \
   "four-state reset check on the routed netlists|$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case $(routed_netlists)" \
   "flat timing, clock skew and crossing table|$(MAKE) --no-print-directory flat-timing clock-skew crossing-table flat-check-case FLAT_SOURCE=signoff" \
-  "read-back of the top's views|$(MAKE) --no-print-directory view-check view-check-case FLAT_SOURCE=signoff"
+  "read-back of the top's views|$(MAKE) --no-print-directory view-check view-check-case FLAT_SOURCE=signoff" \
+  "own checks on the ECO'd top|$(MAKE) --no-print-directory eco-checks" \
+  "new paths of the ECO|$(MAKE) --no-print-directory eco-paths"
 
 .PHONY: signoff
 signoff:
