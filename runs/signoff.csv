@@ -27,3 +27,17 @@ fsync_top,setup_slack_ns,1.21816
 fsync_top,synth_cells,7576
 fsync_top,timed_endpoints,13077
 fsync_top,wire_length_um,1.17983e+06
+fsync_top_eco,bench_stream_ksps,400.026
+fsync_top_eco,cell_area_um2,237035
+fsync_top_eco,core_area_um2,1.01687e+07
+fsync_top_eco,die_area_um2,1.04046e+07
+fsync_top_eco,excepted_endpoints,5224
+fsync_top_eco,exceptions,17
+fsync_top_eco,hold_slack_ns,0.100554
+fsync_top_eco,max_delays_ns,86.04
+fsync_top_eco,period_ns,8.68
+fsync_top_eco,power_mw,44.7675
+fsync_top_eco,setup_slack_ns,1.16588
+fsync_top_eco,synth_cells,7591
+fsync_top_eco,timed_endpoints,13095
+fsync_top_eco,wire_length_um,1.16274e+06

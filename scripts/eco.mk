@@ -23,7 +23,7 @@ eco_part_netlist := $(FLOW_BUILD)/fsync_part/final.v
 
 # The partition's files are taken as made, so that no check of the ECO
 # revisits the partition's layout stages
-eco_part_made := $(foreach file,$(part)/final.gds $(part)/fsync_part.lef,-o $(file))
+eco_part_made := $(foreach file,$(part)/final.gds $(part_views),-o $(file))
 
 eco_inputs := $(foreach file,final.def final.odb final.v final.gds fsync_top.lef fsync_top_slow.lib fsync_top_fast.lib,$(ECO_TOP_LAYOUT)/$(file)) \
   $(eco_signoff)/layout/final.v $(eco_signoff)/layout/final.odb \
