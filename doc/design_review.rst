@@ -261,8 +261,8 @@ edited netlist.
        whose data is loaded at the second to fourth pclk edge after the
        release, and its source in later reads. The reset table gives this
        for all four bits.
-     - ``test=resets`` of the release 1.4 bench, ``presetn`` alone with the
-       queue full (reads 0, 0, then 1)
+     - ``test=backpressure`` of the release 1.4 bench, ``presetn`` alone
+       with the queue full (reads 0, 0, then 1)
      - fix written, run pending
    * - R2
      - A leaf of the TS_PRESET bank gate had fanout to spare, but that gate

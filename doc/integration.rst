@@ -6,7 +6,20 @@ place beside the channelizer. Four copies of the partition stand in a row
 along its south edge, ``u_part0`` in the west, below a band that holds the
 clock generator, the decoder, the register file and the three top SRAMs.
 The layout figures below come from the release 1.2 run at commit
-``de4ba62`` (run record "Release 1.2 sign-off run at de4ba62").
+``de4ba62`` (run record "Release 1.2 sign-off run at de4ba62"). The release
+1.3 run at ``71f69dc`` rebuilt the same layouts with the same digests, so
+they hold for release 1.3 too.
+
+Release 1.4 changes only what your driver sees. ID reads 0x4653_0002, and
+STATUS bit 3 QUEUE_FULL reads 1 while the descriptor queue is full, so that
+a stalled descriptor port can be told from a busy channel when TABLE_DROPS
+rises. Read it as a level that lags the queue by one clk_d2 period and two
+pclk cycles, and that can show 1 once at the start of a drain (the
+interface description, section Status bits). After ``presetn`` alone the
+first two back-to-back reads of STATUS return 0 in bits 3:0. The pins,
+their places, the views' arcs and the constraints are those of release
+1.3; the ECO adds seven cells inside the top (run record "Release 1.4 ECO
+runs").
 
 Pins
 ----
@@ -285,8 +298,9 @@ Hand-off views
 ``make handoff`` gathers the views into ``build/handoff/`` once sign-off
 has passed on the layouts they come from, or has left open only rows that
 the sign-off command can't judge (``tool:`` rows), which it lists in
-``OPEN.csv``. For release 1.2 both levels passed, and ``OPEN.csv`` is
-empty. For each level it holds the GDS
+``OPEN.csv``. For release 1.3 both levels passed, and ``OPEN.csv`` is
+empty. ``make eco-handoff`` gathers release 1.4's ECO'd top with the
+unchanged partition in the same way. For each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
 corners, sign-off's SPEF at the slow and fast corners and a plain SDC of

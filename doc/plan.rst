@@ -1083,6 +1083,7 @@ rerouted nets allows for. The sign-off configuration of ``fsync_top_eco``
 includes the top's locked limits and the same partition macro, reads the
 patched RTL, bench and netlist, and lists the new crossing. Its frozen table
 starts from the routed top of release 1.3 and keeps the ports, pins, pin
-order, outline, placement and clock tree. The new sinks, a new leaf buffer,
-the removed read-data gates and the fillers under new cells are its only
-exceptions, each with its reason.
+order, outline, placement and clock tree. The new sinks, a new leaf buffer
+and the removed read-data gates are its only exceptions, each with its
+reason. The frozen check counts no filler cell, so the fillers taken out
+under new cells are named in the ECO stage's edit list instead.

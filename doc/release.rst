@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.4 is in progress and not signed off. It adds STATUS bit 3
+QUEUE_FULL and moves ID to 0x4653_0002, as a functional ECO on the routed
+top of release 1.3 that leaves the partitions untouched (run record
+"Release 1.4 ECO runs"). Whole sign-off runs in the working checkout gave
+SIGNOFF PASS at ``fsync_part``, and at ``fsync_top_eco`` every check but
+the record, which was then renewed; the project's own checks passed on the
+ECO'd top. The release run, one ``make signoff`` in a clean clone at the
+head, has not been made.
+
+Changes since release 1.3
+-------------------------
+
+Function
+   STATUS bit 3 QUEUE_FULL is 1 while the queue's SRAM holds 64
+   descriptors, through a clk_d2 register and a two-flop synchronizer
+   into pclk. ID is 0x4653_0002, bits 15:0 the revision. The specification
+   now says that the queue refuses whenever its SRAM holds 64 (65 or 66
+   held in all) and that every STATUS bit reads 0 in the first two
+   back-to-back reads after ``presetn`` alone.
+
+ECO
+   The committed RTL, bench, model, constraints and flow of release 1.3
+   stay as they are, and ``make`` still rebuilds release 1.3 with its
+   digests. ``make eco`` applies ``eco/queue_full/`` to a copy, synthesizes
+   it as the reference for equivalence, and edits the routed top with
+   ``flow/fsync_top/eco.tcl``: three scan flops and four gates added, one
+   gate removed, no cell moved, 30 nets rerouted. It is signed off as
+   ``fsync_top_eco``.
+
+Release 1.3 is commit ``71f69dc``, release 1.2 is ``de4ba62``, release 1.1
+is ``f5ad54f`` and release 1.0 is ``7442fee``.
+
 Release 1.3 of Ratlam-FSYNC is commit ``71f69dc``. One ``make signoff`` in
 a clean clone of that commit, with an empty build folder and the locked
 limits compared, rebuilt both levels from the RTL with the same netlists
