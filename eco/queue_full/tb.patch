@@ -1,21 +1,33 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -33,8 +33,12 @@
+@@ -32,16 +32,22 @@
+                  stays on its entry while a lower entry starts waiting
  ``duplicates``   cross-antenna copies, and the collector's round-robin order
  ``table_full``   hits into full hypothesis tables
- ``backpressure`` ``dsc_ready`` held low while five waves of frames arrive,
+-``backpressure`` ``dsc_ready`` held low while five waves of frames arrive,
 -                 then low again until the queue is full and high in 70% of
 -                 the clk_d2 cycles while it drains
-+                 QUEUE_FULL with the queue full, ``presetn`` alone with
-+                 STATUS read back to back from the first access, a drain
-+                 with ``dsc_ready`` high in 70% of the clk_d2 cycles, then
-+                 low again through three more waves until the queue is full,
-+                 and ``rst_n`` alone with STATUS read across its fall and in
-+                 the first access after it
++``backpressure`` ``dsc_ready`` held low while five waves of frames arrive
++                 with DC_SHIFT 7, QUEUE_FULL with the queue full and a drain
++                 at full rate, low again through three more waves until the
++                 queue is full, ``rst_n`` alone with STATUS read across its
++                 fall and in the first access after it, then three more
++                 waves at the default DC_SHIFT, ``presetn`` alone with the
++                 queue full and STATUS read back to back from the first
++                 access, and a drain with ``dsc_ready`` high in 70% of the
++                 clk_d2 cycles
  ================ ==============================================================
  
  These plusargs are also read:
-@@ -214,12 +218,11 @@
+ 
+ * ``+seed=N`` changes the noise, offsets and ``dsc_ready`` pattern (default 1).
+ * ``+verbose`` prints every hit and judgement of the model.
+-* ``+watchdog_us=N`` sets the watchdog (default 8000 us, 11000 us in
++* ``+watchdog_us=N`` sets the watchdog (default 8000 us, 16000 us in
+   ``backpressure``).
+ * ``+waves=N`` sets the number of waves in ``backpressure`` (default 5).
+ 
+@@ -214,12 +220,13 @@
     HITS reads 7, model 0``.
  
  ``rtl/fsync_egress.sv`` line 45, ``!push`` stuck at 1 in ``read_issue`` (survivor 109)
@@ -28,14 +40,16 @@
 -   checked at the ports. With the mutant the run failed at 8712.85 us on
 -   ``unexpected descriptor 2d06a15202b3a000`` (stream 45 sent twice),
 -   followed by ``overtook stream 93`` for the descriptor that never left.
-+   Caught by ``backpressure``. After the five waves, while the DESCRIPTORS
-+   counter shows 66 descriptors in the queue with 94 more owed, ``dsc_ready``
-+   is driven high in 70% of the clk_d2 cycles. The run fails when the queue is
-+   not full or when no push is seen while other descriptors wait. The bench
-+   sees the pushes only through the counter, so the cycle in which a push
++   Caught by ``backpressure``. After the restart that follows ``rst_n``
++   alone, ``dsc_ready`` is held low through three more waves until the
++   DESCRIPTORS counter shows 66 descriptors in the queue with 30 more owed,
++   and is then driven high in 70% of the clk_d2 cycles. The run fails when the
++   queue is not full or when no push is seen while other descriptors wait. The
++   bench sees the pushes only through the counter, so the cycle in which a push
 +   meets no read in flight is not checked at the ports. With the mutant the
-+   run failed at 5563.21 us on ``unexpected descriptor 10064606c4e86000``,
-+   followed by ``overtook stream 65`` for the descriptor that never left.
++   run failed at 12234.53 us on ``unexpected descriptor 32062a188385c000``
++   (stream 50), followed by ``overtook stream 99`` for a descriptor that had
++   not left.
 --- a/tb/fsync_tb.sv
 +++ b/tb/fsync_tb.sv
 @@ -24,6 +24,9 @@
@@ -215,51 +229,95 @@
  
      // unlisted addresses read 0 and give an error
      for (int i = 0; i < 4; i++) begin
-@@ -1571,7 +1616,8 @@
+@@ -1565,7 +1610,9 @@
+   task automatic run_backpressure();
+     int waves;
+     int release_round;
++    int seen_before;
+     longint e;
++    fsync_config_t restart;
  
-     // Records held in the partitions leave in round-robin order, so across partitions only the waves keep their order.
-     model.cross_tolerance = 64 * 4 * SLOTS_PER_ROUND;
--    cfg = config_with(THRESHOLD_DEFAULT, 7, 4, MAX_LENGTH_DEFAULT, 28'h0600000);
-+    // Keep DC_SHIFT at its default, so that presetn alone leaves the DC estimates as they are.
-+    cfg = config_with(THRESHOLD_DEFAULT, DC_SHIFT_DEFAULT, 4, MAX_LENGTH_DEFAULT, 28'h0600000);
-     ready_hold = 1;
-     ready_percent = 100;
-     power_up(cfg);
-@@ -1608,43 +1654,146 @@
+     if (!$value$plusargs("waves=%d", waves)) waves = 5;
  
-     note($sformatf("dsc_ready held low through %0d waves of 32 frames", waves));
-     wait_round(release_round);
--    note($sformatf("%0d descriptors owed, releasing dsc_ready", pending_descriptors()));
--    ready_hold = 0;
--    drain(60);
--    check_counters("end");
-+    check_full_queue();
-+    presetn_with_queue_full(cfg);
-+    drain_at_70_percent();
-+    check_counters("end of the drain at 70%");
-     intent(model.descriptors == 32 * waves, "accept every frame of every wave");
+@@ -1593,65 +1640,198 @@
+     release_core(e);
  
--    drain_at_70_percent(waves);
+     release_round = last_record_round() + 12;
++    add_three_waves(release_round + 50);
++    release_core(e);
++
++    note($sformatf("dsc_ready held low through %0d waves of 32 frames", waves));
++    wait_round(release_round);
++    check_full_queue(0);
++    note($sformatf("%0d descriptors owed, releasing dsc_ready", pending_descriptors()));
++    ready_hold = 0;
++    drain(60);
++    check_counters("end");
++    check_status(0, 1, 0, 0);
++    intent(model.descriptors == 32 * waves, "accept every frame of every wave");
++
 +    // fill the queue again for rst_n alone
 +    ready_hold = 1;
 +    hold_from_edge = core_edge;
 +    note("dsc_ready held low through three more waves");
 +    wait_round(last_record_round() + 12);
-+    check_full_queue();
-+    rst_n_with_queue_full();
-   endtask
++    check_full_queue(0);
++
++    // Restart with DC_SHIFT at its default, so that presetn alone later leaves the DC estimates as they are. The first
++    // eight waves keep DC_SHIFT at 7.
++    restart = cfg;
++    restart.dc_shift = DC_SHIFT_DEFAULT;
++    rst_n_with_queue_full(restart);
++    hold_from_edge = 0;
++
++    // fill the queue once more, for presetn alone and the drain at 70%
++    e = aligned_pulse_edge(core_edge + 8, 0);
++    plan_rounds(e + 9);
++    add_three_waves(194);
++    seen_before = descriptors_seen;
++    release_core(e);
++    note("dsc_ready held low through three more waves after rst_n");
++    wait_round(last_record_round() + 12);
++    check_full_queue(seen_before);
++    presetn_with_queue_full(restart);
++    drain_at_70_percent(seen_before);
++    check_counters("end of the drain at 70%");
++    intent(model.descriptors == 96, "accept every frame of the three more waves");
++  endtask
  
--  // Hold dsc_ready low until the queue is full, then drain it at 70% while the store still pushes descriptors.
--  // A push then meets a waiting descriptor in a cycle without a queue read.
--  task automatic drain_at_70_percent(int waves);
-+  // check that the queue holds 66 with more owed, and that QUEUE_FULL reads 1
-+  task automatic check_full_queue();
+-    // three more waves after the first release, which fill the queue
++  // add three waves of 32 frames from the given round on
++  function automatic void add_three_waves(int first_round);
+     for (int w = 0; w < 3; w++) begin
+       for (int p = 0; p < PARTITIONS; p++) begin
+         for (int k = 0; k < 8; k++) begin
+           int g;
+           g = p * STREAMS + ((5 + w) * 8 + k) % STREAMS;
+-          void'(frame(g, (k + w) % 2, 300 + g + 100 * w, release_round + 50 + 392 * w + 3 * k + p));
++          void'(frame(g, (k + w) % 2, 300 + g + 100 * w, first_round + 392 * w + 3 * k + p));
+         end
+       end
+     end
+-    release_core(e);
++  endfunction
+ 
+-    note($sformatf("dsc_ready held low through %0d waves of 32 frames", waves));
+-    wait_round(release_round);
+-    note($sformatf("%0d descriptors owed, releasing dsc_ready", pending_descriptors()));
+-    ready_hold = 0;
+-    drain(60);
+-    check_counters("end");
+-    intent(model.descriptors == 32 * waves, "accept every frame of every wave");
++  // Check that the queue holds 66 with more owed, and that QUEUE_FULL reads 1. DESCRIPTORS counts from the last rst_n,
++  // so the descriptors taken before it are passed in.
++  task automatic check_full_queue(int seen_before);
 +    logic [31:0] pushed;
++    int held;
 +    apb_read(REG_DESCRIPTORS, pushed);
-+    note($sformatf("%0d descriptors in the queue, %0d owed, dsc_ready low", int'(pushed) - descriptors_seen,
-+                   pending_descriptors()));
-+    intent(int'(pushed) - descriptors_seen == QUEUE_DESCRIPTORS && pending_descriptors() > QUEUE_DESCRIPTORS
-+           && dsc_ready === 1'b0, "fill the descriptor queue with more descriptors waiting");
++    held = int'(pushed) - (descriptors_seen - seen_before);
++    note($sformatf("%0d descriptors in the queue, %0d owed, dsc_ready low", held, pending_descriptors()));
++    intent(held == QUEUE_DESCRIPTORS && pending_descriptors() > QUEUE_DESCRIPTORS && dsc_ready === 1'b0,
++           "fill the descriptor queue with more descriptors waiting");
 +    check_status(0, 1, 0, 1);
 +  endtask
 +
@@ -284,7 +342,8 @@
 +    presetn = 1;
 +    release_time = $realtime;
 +    model.write_config(keep, core_edge, COPY_EDGES + 64);
-+
+ 
+-    drain_at_70_percent(waves);
 +    // read STATUS back to back from the first access
 +    apb_read_burst(REG_STATUS, 3, values, load_times);
 +    foreach (values[i]) begin
@@ -299,12 +358,15 @@
 +           "read STATUS on both sides of the synchronizers' restart after presetn");
 +    note($sformatf("presetn released, STATUS reads %0h, %0h, %0h back to back", values[0], values[1], values[2]));
 +    write_registers(keep);
-+  endtask
-+
+   endtask
+ 
+-  // Hold dsc_ready low until the queue is full, then drain it at 70% while the store still pushes descriptors.
+-  // A push then meets a waiting descriptor in a cycle without a queue read.
+-  task automatic drain_at_70_percent(int waves);
 +  // Drain the full queue at 70% while the store still pushes descriptors, so that a push meets a waiting descriptor
 +  // in a cycle without a queue read. After dsc_ready rises a push can refill the SRAM to 64 with 65 held, so QUEUE_FULL
 +  // may read 1 in the first reads and while 65 or more are held, and must read 0 after the drain.
-+  task automatic drain_at_70_percent();
++  task automatic drain_at_70_percent(int seen_before);
      logic [31:0] pushed;
      logic [31:0] pushed_at_release;
 +    logic [31:0] values[$];
@@ -343,13 +405,13 @@
 +      apb_read_burst(REG_STATUS, 1, values, load_times);
 +      if (values[0][3] === 1'b1) begin
 +        pulses++;
-+        if (load_times[0] > pulse_limit && int'(pushed) - descriptors_seen < QUEUE_DESCRIPTORS - 1)
++        if (load_times[0] > pulse_limit && int'(pushed) - (descriptors_seen - seen_before) < QUEUE_DESCRIPTORS - 1)
 +          fail($sformatf("QUEUE_FULL reads 1 %0.1f ns after dsc_ready rose, with at most %0d descriptors held",
-+                         load_times[0] - rise_time, int'(pushed) - descriptors_seen));
++                         load_times[0] - rise_time, int'(pushed) - (descriptors_seen - seen_before)));
 +      end
        apb_read(REG_DESCRIPTORS, pushed);
 -      if (pushed > pushed_at_release && pushed - descriptors_seen >= 2) pushed_while_queued = 1;
-+      if (pushed > pushed_at_release && int'(pushed) - descriptors_seen >= 2) pushed_while_queued = 1;
++      if (pushed > pushed_at_release && int'(pushed) - (descriptors_seen - seen_before) >= 2) pushed_while_queued = 1;
      end
      drain(60);
 -    check_counters("end of the drain at 70%");
@@ -361,7 +423,7 @@
 +
 +  // QUEUE_FULL follows the queue within one clk_d2 period and two pclk cycles, so every read that loads later than
 +  // that after the fall of rst_n must return 0 in bit 3.
-+  task automatic rst_n_with_queue_full();
++  task automatic rst_n_with_queue_full(fsync_config_t next);
 +    logic [31:0] values[$];
 +    realtime load_times[$];
 +    realtime fall_time;
@@ -384,6 +446,9 @@
 +    intent(late >= 2, "read STATUS after the synchronizer's delay");
 +    check_status(0, 0, 1, 0);
 +
++    // write the next configuration in reset
++    write_config(next);
++
 +    // release between pclk edges and read STATUS in the first access
 +    #(0.55 * PCLK_PERIOD_NS);
 +    rst_n = 1;
@@ -392,3 +457,11 @@
    endtask
  
    // watchdog
+ 
+   initial begin
+     real limit_us;
+-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = $test$plusargs("test=backpressure") ? 11000.0 : 8000.0;
++    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = $test$plusargs("test=backpressure") ? 16000.0 : 8000.0;
+     #(limit_us * 1000.0);
+     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
+     finish_run();
