@@ -193,3 +193,37 @@ the sign-off command refuses and finished the other lane, as it should:
    ci: ci-function-part passed in 0 s, 15:14:33 to 15:14:34
    ci: FAIL at 15:14:34, see the steps above
    ci: make ci failed on the failing step and finished the other lane
+
+With the ECO level
+------------------
+
+Run D added the ECO level's lock, design and bench checks on the patched
+copy (``ci-function-eco``) to the second lane. It ran on the same machine
+as A to C with ``CI_JOBS=7``, in a clean clone of ``ee4b74a`` with an empty
+build folder and an empty HOME, started alone at 20:47 and shared the
+machine from 20:58 with a whole sign-off run of ``fsync_top_eco`` on eight
+threads (load average 14 to 15, against about 12 for B). Its bench patch is
+the one before ``bd995a4``, which changes the backpressure run and adds 3.55
+ms of simulated time to the ECO's bench.
+
+=========================== ================== ==================
+step                        B, ``7a6d64d``,    D, ``ee4b74a``,
+                            7 cores (s)        7 cores (s)
+=========================== ================== ==================
+flow to global placement    50 (lane 2)        42 (lane 2)
+floorplan checks            1                  1
+equivalence                 16                 15
+early sign-off and views    172                181
+partition function checks   329                339
+top bench and coverage      716 (lane 2)       641 (lane 2)
+ECO lock, design, bench                        315 (lane 2)
+top mutants                 2,774 (lane 1)     2,718 (lane 1)
+``make ci``                 2,774              2,718
+=========================== ================== ==================
+
+The second lane ended at 21:12:59, 1,534 s after the start and 1,184 s
+before the mutant check, so the ECO's checks stay off the critical path
+and ``make ci`` took about as long as before. The 20-minute aim is still
+missed. On 15 cores the second lane's share is three threads, and its
+steps scale about as in C, so it should stay well inside the mutant
+check's 1,555 s there; that form was not run with the ECO step.
