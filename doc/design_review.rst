@@ -11,7 +11,8 @@ specification unless the table says otherwise.
 Bench runs are named by their plusarg (``test=NAME``) in the top-level
 testbench. Flow runs are recorded in ``runs/``. A row marked planned has no
 covering test or run yet, and a row marked "fix written, run pending" waits
-for its covering run to pass.
+for its covering run to pass. A row marked passed names the commit at which
+its covering run passed.
 
 Any later change to the architecture is reviewed in the same way and added
 here.
@@ -263,7 +264,7 @@ edited netlist.
        for all four bits.
      - ``test=backpressure`` of the release 1.4 bench, ``presetn`` alone
        with the queue full (reads 0, 0, then 1)
-     - fix written, run pending
+     - passed at ``bd995a4``
    * - R2
      - A leaf of the TS_PRESET bank gate had fanout to spare, but that gate
        opens only in reset and on TS_PRESET writes, so a synchronizer
@@ -278,7 +279,7 @@ edited netlist.
        against the resynthesized patched RTL, and the STATUS reads of the
        release 1.4 bench on the ECO netlist (gate-level runs of
        ``fsync_top_eco``)
-     - fix written, run pending
+     - passed at ``bd995a4``
    * - R3
      - Fanout was counted in flops, and only on clock nets. A pclk leaf
        with seven flops and one clock gate pin already drives eight loads,
@@ -290,7 +291,7 @@ edited netlist.
        ECO joins.
      - The sign-off command's electrical checks (fanout, slew,
        capacitance) of ``fsync_top_eco``
-     - fix written, run pending
+     - passed at ``bd995a4``
    * - R4
      - The frozen table kept the clock tree except the new sinks, although
        a new leaf buffer was allowed. The ECO's own targets had no counts,
@@ -304,7 +305,7 @@ edited netlist.
        removed gates and the fillers stand under ``except`` in the frozen
        table, each with its reason.
      - The frozen check of ``fsync_top_eco`` and its goals
-     - fix written, run pending
+     - passed at ``bd995a4``
    * - R5
      - When ``dsc_ready`` rises after a long stall, a read empties the
        capture register and the next push refills the SRAM to 64 while the
@@ -319,4 +320,4 @@ edited netlist.
        the bench allows the pulse at the start of a drain.
      - The STATUS reads of ``test=backpressure`` in the release 1.4 bench,
        on the RTL and on the ECO netlist
-     - fix written, run pending
+     - passed at ``bd995a4``

@@ -5,10 +5,10 @@ Release 1.4 is in progress and not signed off. It adds STATUS bit 3
 QUEUE_FULL and moves ID to 0x4653_0002, as a functional ECO on the routed
 top of release 1.3 that leaves the partitions untouched (run record
 "Release 1.4 ECO runs"). Whole sign-off runs in the working checkout gave
-SIGNOFF PASS at ``fsync_part``, and at ``fsync_top_eco`` every check but
-the record, which was then renewed; the project's own checks passed on the
-ECO'd top. The release run, one ``make signoff`` in a clean clone at the
-head, has not been made.
+SIGNOFF PASS at ``fsync_part`` and at ``fsync_top_eco`` (at ``bd995a4``),
+the project's own checks passed on the ECO'd top, and ``make eco-handoff``
+gathered 33 files with no open row. The release run, one ``make signoff``
+in a clean clone at the head, has not been made.
 
 Changes since release 1.3
 -------------------------
@@ -28,7 +28,12 @@ ECO
    it as the reference for equivalence, and edits the routed top with
    ``flow/fsync_top/eco.tcl``: three scan flops and four gates added, one
    gate removed, no cell moved, 30 nets rerouted. It is signed off as
-   ``fsync_top_eco``.
+   ``fsync_top_eco``, with the same worst slack and power as the top.
+
+Bench
+   The release 1.4 bench is a patch of the committed one with six new
+   checks of ID and STATUS. Its mutation check catches 28 of 30 and 15 of
+   20 in control, as the top's does.
 
 Release 1.3 is commit ``71f69dc``, release 1.2 is ``de4ba62``, release 1.1
 is ``f5ad54f`` and release 1.0 is ``7442fee``.

@@ -259,3 +259,23 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`ci_time`
+   * - release 1.4 ECO at bd995a4: queue-full status and ID revision 2 by an ECO on the routed 1.3 top (7 cells added, 1 removed, 0 moved, 30 nets rerouted); fsync_top_eco SIGNOFF PASS with mutants 28/30 and 15/20, fsync_part PASS, own checks on the ECO'd top passed, hand-off of 33 files; not the clean-clone release run
+     - both
+     - sign-off
+     - 1.166 (top), 0.886 (partition)
+     - 0
+     - 0.101 (top), 0.034 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 237,035 (top cells), 741,222 (partition cells)
+     - :doc:`release_1_4`
+   * - CI time with the ECO level's function checks in the second lane: 2,718 s at ee4b74a on 7 cores, the second lane ending 1,184 s before the mutant check
+     - both
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci_time`

@@ -5,10 +5,13 @@ Release 1.4 adds STATUS bit 3 QUEUE_FULL and moves ID to 0x4653_0002 by a
 functional ECO on the routed top of release 1.3 (commit ``71f69dc``). The
 partitions are untouched. This record covers the ECO's build, the whole
 sign-off runs of ``fsync_part`` and ``fsync_top_eco`` and the project's own
-checks on the ECO'd top, all run in the working checkout on an idle machine
-of 15 cores on 2026-12-24, with the locked limits compared. The release
-run, one ``make signoff`` in a clean clone at the head, was not made in
-this work and stays open.
+checks on the ECO'd top, all run in the working checkout on a machine of 15
+cores on 2026-12-24, with the locked limits compared. ``fsync_part`` gave
+SIGNOFF PASS (30 checks) at ``815bdfe``, and ``fsync_top_eco`` SIGNOFF PASS
+(32 checks, ``frozen``, ``levels``, ``goals`` and ``record`` among them) at
+``bd995a4``, on the same layouts. ``make eco-handoff`` then gathered 33
+files with an empty ``OPEN.csv``. The release run, one ``make signoff`` in
+a clean clone at the head, was not made in this work and stays open.
 
 .. image:: images/eco_regs_1_4.png
    :width: 480
@@ -206,24 +209,35 @@ Mutants
 -------
 
 The mutation check of ``fsync_top_eco`` draws from the patched RTL and runs
-the release 1.4 bench. In the first whole run it caught 26 of 30 over all
-modules and 15 of 20 in control logic, against 28 of 30 and 15 of 20 for
-the top with the release 1.3 bench. Both pass the bars of 85% and 70%.
+the release 1.4 bench. The first whole run, at ``f3966fd``, caught 26 of 30
+over all modules and 15 of 20 in control logic. Two survivors were new: 3
+(``u_part3.u_ingress.g_dc[5].estimate[6]`` stuck at 0) and 31
+(``u_part1.u_peak.g_best[12].kept[40]`` stuck at 1). Written by hand into a
+copy of the committed RTL, both fail the committed ``backpressure`` run at
+5,558 and 5,559 us, in its five waves at DC_SHIFT 7. The first bench patch
+had moved that run to the default DC_SHIFT of 6, because ``presetn`` alone
+reloads the default during its copy and the model then leaves samples
+undecided, and at 6 neither mutant shows. The second patch (``bd995a4``)
+keeps the committed five waves at DC_SHIFT 7 with the full-rate drain and
+reads QUEUE_FULL there, then fills the queue for ``rst_n`` alone, restarts
+with the default DC_SHIFT, and fills it a third time for ``presetn`` alone
+and the 70% drain, with the accepted waves and end counters back. Both
+mutants then fail it at 5,558.10 and 5,559.08 us, and each broken copy of
+the five new checks still fails. It costs 3.55 ms of simulated time in
+``backpressure`` (8.74 to 12.26 ms).
 
-========================= ================== =========================
-mutation check            top, release 1.3   ``fsync_top_eco``, first run
-========================= ================== =========================
-all modules               28 of 30           26 of 30
-control logic             15 of 20           15 of 20
-========================= ================== =========================
+========================= ================== =============== ===============
+mutation check            top, release 1.3   ECO, first run  ECO, ``bd995a4``
+========================= ================== =============== ===============
+all modules               28 of 30           26 of 30        28 of 30
+control logic             15 of 20           15 of 20        15 of 20
+========================= ================== =============== ===============
 
-The control survivors are those of the top (94, 98, 101, 102 and 106),
-argued in ``tb/README.rst``, and so are 8 and 21 over all modules. Two are
-new: 3 (``u_part3.u_ingress.g_dc[5].estimate[6]`` stuck at 0) and 31
-(``u_part1.u_peak.g_best[12].kept[40]`` stuck at 1). The patched
-``backpressure`` run had dropped the three waves after the second stall, with
-their end counters and the full-rate drain, to make room for the reset
-cases, and the new survivors point at that lost traffic.
+The survivors at ``bd995a4`` are those of the top: 8 and 21 over all
+modules and 94, 98, 101, 102 and 106 in control, each argued in
+``tb/README.rst``. Still lost against the committed bench: the three waves
+after the second stall are no longer judged at DC_SHIFT 7, since those
+descriptors are the ones that ``rst_n`` drops.
 
 Sign-off report lines
 ---------------------
@@ -231,13 +245,30 @@ Sign-off report lines
 .. code-block:: text
 
    SIGNOFF PASS fsync_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  frozen       7 of 7 items passed, 101 s
-   PASS  equiv        6 of 6 items passed, 132 s
-   PASS  bench        14 of 14 items passed, 205 s
-           note: the runs took 287 s in all; over 40 s makes gatesim and mutants slow
-   PASS  gatesim      20 of 20 items passed, 618 s
-   PASS  mutants      2 of 2 items passed, 1985 s
+   PASS  frozen       7 of 7 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  bench        14 of 14 items passed, 344 s
+           note: the runs took 253 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      20 of 20 items passed, 1256 s
+   PASS  mutants      2 of 2 items passed, 3294 s
+   PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        7 of 7 items passed, 0 s
-   FAIL  record       15 of 16 items passed, 0 s
-           fail excepted_endpoints: 5224, recorded as 5216 (within 0.02)
-   SIGNOFF FAIL fsync_top_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fsync_top_eco: 32 passed; not applicable: rebuilt, faults
+   handoff: wrote 33 files, MANIFEST.csv and OPEN.csv (0 open tool rows) into build/eco/queue_full/handoff
+
+The first whole run of ``fsync_top_eco`` (at ``f3966fd``) ended
+``SIGNOFF FAIL ... failed: record`` on ``excepted_endpoints: 5224, recorded
+as 5216``; every other check passed. The own checks above ran on that run's
+outputs; the second run rebuilt them from the same layout (DEF
+``55e3f3f7b101d01b``) with the same figures.
+
+What was not run
+----------------
+
+The release run in a clean clone, and a whole sign-off of the frozen top
+with its configuration split into ``signoff/fsync_top.common.toml`` (the
+split moves settings and changes none; the frozen top's ``lock`` and
+``slack`` checks passed on it, and CI run D ran its bench, coverage and
+mutant checks). The bench's time stays a listed miss: the sign-off command
+noted 253 s for the ECO's ten runs.
