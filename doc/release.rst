@@ -5,8 +5,9 @@ Release 1.4 is in progress and not signed off. It adds STATUS bit 3
 QUEUE_FULL and moves ID to 0x4653_0002, as a functional ECO on the routed
 top of release 1.3 that leaves the partitions untouched (run record
 "Release 1.4 ECO runs"). Whole sign-off runs in the working checkout gave
-SIGNOFF PASS at ``fsync_part`` and at ``fsync_top_eco`` (at ``bd995a4``),
-the project's own checks passed on the ECO'd top, and ``make eco-handoff``
+SIGNOFF PASS at ``fsync_part``, at ``fsync_top_eco`` (at ``bd995a4``) and
+at the frozen ``fsync_top`` (at ``6ff20e7``), the project's own checks
+passed on the ECO'd top, and ``make eco-handoff``
 gathered 33 files with no open row. The release run, one ``make signoff``
 in a clean clone at the head, has not been made.
 

@@ -263,12 +263,20 @@ as 5216``; every other check passed. The own checks above ran on that run's
 outputs; the second run rebuilt them from the same layout (DEF
 ``55e3f3f7b101d01b``) with the same figures.
 
+The frozen top
+--------------
+
+Its configuration is now split into ``signoff/fsync_top.common.toml``,
+shared with the ECO level; the split moves settings and changes none. A
+whole run of ``fsync_top`` on the rebuilt release 1.3 top at ``6ff20e7``
+gave ``SIGNOFF PASS fsync_top: 31 passed; not applicable: frozen, rebuilt,
+faults``, with the committed bench, mutants 28 of 30 and 15 of 20, setup
++1.166 ns, hold +0.101 ns and 44.76 mW, as in release 1.3.
+
 What was not run
 ----------------
 
-The release run in a clean clone, and a whole sign-off of the frozen top
-with its configuration split into ``signoff/fsync_top.common.toml`` (the
-split moves settings and changes none; the frozen top's ``lock`` and
-``slack`` checks passed on it, and CI run D ran its bench, coverage and
-mutant checks). The bench's time stays a listed miss: the sign-off command
-noted 253 s for the ECO's ten runs.
+The release run in a clean clone at the head. The own checks on the frozen
+top were not run again; their last run is release 1.3's, on the same
+layout. The bench's time stays a listed miss: the sign-off command noted
+253 s for the ECO's ten runs.
