@@ -13,8 +13,9 @@ eco: $(eco_top)/final.gds $(eco_views) $(eco_top)/final.png $(eco_top)/eco_regs.
 eco-copy: $(eco_dir)/copy.done
 
 # Apply the patches to a copy of the RTL, testbench and model, and point
-# a copy of the design description at it
-$(eco_dir)/copy.sum: $(RTL_FILES) $(wildcard tb/*.sv tb/*.f) model/fsync_model.sv designs/fsync_top.json $(ECO_PATCHES) FORCE
+# a copy of the design description at it. Every copied file is an input,
+# since a patch hunk can fail on any of them
+$(eco_dir)/copy.sum: $(sort $(shell find rtl tb model -type f)) designs/fsync_top.json $(ECO_PATCHES) FORCE
 	$(sum_inputs)
 $(eco_dir)/copy.done: $(eco_dir)/copy.sum
 	rm -rf $(eco_dir)/rtl $(eco_dir)/tb $(eco_dir)/model $(eco_dir)/designs

@@ -27,7 +27,7 @@
    ``backpressure``).
  * ``+waves=N`` sets the number of waves in ``backpressure`` (default 5).
  
-@@ -214,12 +220,13 @@
+@@ -214,15 +220,16 @@
     HITS reads 7, model 0``.
  
  ``rtl/fsync_egress.sv`` line 45, ``!push`` stuck at 1 in ``read_issue`` (survivor 109)
@@ -50,6 +50,9 @@
 +   run failed at 12234.53 us on ``unexpected descriptor 32062a188385c000``
 +   (stream 50), followed by ``overtook stream 99`` for a descriptor that had
 +   not left.
+ 
+ The release 1.4 bench
+ ---------------------
 --- a/tb/fsync_tb.sv
 +++ b/tb/fsync_tb.sv
 @@ -24,6 +24,9 @@
