@@ -227,3 +227,33 @@ and ``make ci`` took about as long as before. The 20-minute aim is still
 missed. On 15 cores the second lane's share is three threads, and its
 steps scale about as in C, so it should stay well inside the mutant
 check's 1,555 s there; that form was not run with the ECO step.
+
+The CI run of ``5040af5``
+-------------------------
+
+The project's CI ran ``.ci/run`` on ``5040af5`` and failed after 1,571 s.
+Every step passed but ``ci-function-eco``, which stopped at once: the last
+hunk of ``eco/queue_full/tb.patch`` no longer applied to the testbench
+notes, to whose end ``6ff20e7`` had added the section on the release 1.4
+bench. The working checkout had not seen it, because the copy's input sum
+left out ``tb/README.rst`` and so never applied the patches again.
+``bd89f2f`` renews the patch against those notes and makes every copied
+file an input of the sum. The other steps' times, from the log that CI
+printed:
+
+.. code-block:: text
+
+   ci: ci-flow passed in 26 s, 22:41:38 to 22:42:04
+   ci: ci-floorplan passed in 1 s, 22:42:04 to 22:42:05
+   ci: ci-equivalence passed in 9 s, 22:42:05 to 22:42:14
+   ci: ci-early passed in 149 s, 22:42:14 to 22:44:43
+   ci: ci-function-part passed in 215 s, 22:44:43 to 22:48:18
+   ci: ci-function-top passed in 309 s, 22:48:18 to 22:53:27
+   ci: FAIL ci-function-eco after 0 s, 22:53:27 to 22:53:27
+   ci: ci-mutants-top passed in 1571 s, 22:41:38 to 23:07:49
+   ci: make ci ended with status 2 after 1571 s
+
+The second lane reached the ECO step 709 s after the start. With the ECO
+step's 315 s of run D it would have ended about 550 s before the mutant
+check, so ``make ci`` would still take about the mutant check's 1,571 s;
+that was not run after the fix.
