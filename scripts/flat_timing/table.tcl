@@ -368,7 +368,11 @@ foreach corner $corners {
     lassign [dict get $inputs $key] path digest
     if {[dict exists $origins $path]} {
       set path [dict get $origins $path]
-      set digest [expr {[dict exists $digests $path] ? [dict get $digests $path] : "-"}]
+      # Not by expr, which reads a digest such as 4952000440e0 as a number
+      set digest -
+      if {[dict exists $digests $path]} {
+        set digest [dict get $digests $path]
+      }
     }
     lappend rows [list $corner [string map {_ " "} $key] "``$path``" $digest]
   }
