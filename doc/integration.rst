@@ -7,8 +7,9 @@ along its south edge, ``u_part0`` in the west, below a band that holds the
 clock generator, the decoder, the register file and the three top SRAMs.
 The layout figures below come from the release 1.2 run at commit
 ``de4ba62`` (run record "Release 1.2 sign-off run at de4ba62"). The release
-1.3 run at ``71f69dc`` rebuilt the same layouts with the same digests, so
-they hold for release 1.3 too.
+1.3 run at ``71f69dc`` and the release 1.4 run at ``bd89f2f`` rebuilt the
+same layouts of the partition and the frozen top with the same digests, so
+they hold for both releases.
 
 Release 1.4 changes only what your driver sees. ID reads 0x4653_0002, and
 STATUS bit 3 QUEUE_FULL reads 1 while the descriptor queue is full, so that
@@ -298,9 +299,10 @@ Hand-off views
 ``make handoff`` gathers the views into ``build/handoff/`` once sign-off
 has passed on the layouts they come from, or has left open only rows that
 the sign-off command can't judge (``tool:`` rows), which it lists in
-``OPEN.csv``. For release 1.3 both levels passed, and ``OPEN.csv`` is
-empty. ``make eco-handoff`` gathers release 1.4's ECO'd top with the
-unchanged partition in the same way. For each level it holds the GDS
+``OPEN.csv``. ``make eco-handoff`` gathers release 1.4's ECO'd top with
+the unchanged partition in the same way. In the release 1.4 run (run
+record "Release 1.4 sign-off run at bd89f2f") all three levels passed, and
+both gatherings have an empty ``OPEN.csv``. For each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
 corners, sign-off's SPEF at the slow and fast corners and a plain SDC of
@@ -412,7 +414,9 @@ on a missing group and on a file that sources the helper.
 
 In the release 1.3 run (layouts of commit ``71f69dc``, ``make handoff`` at
 ``14d7f1e``), the check found all 462 group slacks within 1 ps, and the
-worst slacks equal sign-off's. On a copy of the release 1.2 build, whose
+worst slacks equal sign-off's; in the release 1.4 run at ``bd89f2f`` it
+found all 462 within 1 ps in the frozen top's and in the ECO'd top's
+gathering. On a copy of the release 1.2 build, whose
 layouts are the same, every group and endpoint was equal to within 0.1 ps
 and the 16 sessions took 1 min 54 s, four at a time. The table gives the worst setup and hold slack of
 each session and the largest gap between the two sides. OpenSTA alone,

@@ -1,15 +1,17 @@
 Release notes
 =============
 
-Release 1.4 is in progress and not signed off. It adds STATUS bit 3
+Release 1.4 of Ratlam-FSYNC is commit ``bd89f2f``. It adds STATUS bit 3
 QUEUE_FULL and moves ID to 0x4653_0002, as a functional ECO on the routed
 top of release 1.3 that leaves the partitions untouched (run record
-"Release 1.4 ECO runs"). Whole sign-off runs in the working checkout gave
-SIGNOFF PASS at ``fsync_part``, at ``fsync_top_eco`` (at ``bd995a4``) and
-at the frozen ``fsync_top`` (at ``6ff20e7``), the project's own checks
-passed on the ECO'd top, and ``make eco-handoff``
-gathered 33 files with no open row. The release run, one ``make signoff``
-in a clean clone at the head, has not been made.
+"Release 1.4 ECO runs"). One ``make signoff`` in a clean clone of that
+commit, with an empty build folder and the locked limits compared, rebuilt
+release 1.3 of both levels with its digests, built the ECO, and gave
+SIGNOFF PASS at ``fsync_part``, at the frozen ``fsync_top`` and at
+``fsync_top_eco``, with every check of the project's own passing on both
+tops (run record "Release 1.4 sign-off run at bd89f2f"). ``make handoff``
+and ``make eco-handoff`` then gathered 33 files each with no open row. The
+top that ships is the ECO'd top.
 
 Changes since release 1.3
 -------------------------

@@ -279,3 +279,23 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`ci_time`
+   * - release 1.4 sign-off at bd89f2f: one make signoff in a clean clone, SIGNOFF PASS at fsync_part (30), fsync_top (31) and fsync_top_eco (32), every own step passing, same netlists and DEFs as the working checkout's runs, both hand-offs with no open row
+     - both
+     - sign-off
+     - 1.166 (top and ECO'd top), 0.886 (partition)
+     - 0
+     - 0.101 (top and ECO'd top), 0.034 (partition)
+     - 0
+     - 0 (DRC clean)
+     - about 237,040 (ECO'd top cells), about 741,220 (partition cells)
+     - :doc:`release_1_4_run`
+   * - CI run of 5040af5: every step passed but the ECO step, whose bench patch no longer applied (mended in bd89f2f); 1,571 s on the mutant lane
+     - both
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci_time`

@@ -11,7 +11,8 @@ SIGNOFF PASS (30 checks) at ``815bdfe``, and ``fsync_top_eco`` SIGNOFF PASS
 (32 checks, ``frozen``, ``levels``, ``goals`` and ``record`` among them) at
 ``bd995a4``, on the same layouts. ``make eco-handoff`` then gathered 33
 files with an empty ``OPEN.csv``. The release run, one ``make signoff`` in
-a clean clone at the head, was not made in this work and stays open.
+a clean clone of ``bd89f2f``, followed and passed at all three levels
+(:doc:`release_1_4_run`).
 
 .. image:: images/eco_regs_1_4.png
    :width: 480
@@ -276,7 +277,7 @@ faults``, with the committed bench, mutants 28 of 30 and 15 of 20, setup
 What was not run
 ----------------
 
-The release run in a clean clone at the head. The own checks on the frozen
-top were not run again; their last run is release 1.3's, on the same
-layout. The bench's time stays a listed miss: the sign-off command noted
+In this work, the own checks on the frozen top were not run again; the
+release run at ``bd89f2f`` (:doc:`release_1_4_run`) ran them, and the
+whole of ``make signoff``, in a clean clone. The bench's time stays a listed miss: the sign-off command noted
 253 s for the ECO's ten runs.
