@@ -281,3 +281,38 @@ In this work, the own checks on the frozen top were not run again; the
 release run at ``bd89f2f`` (:doc:`release_1_4_run`) ran them, and the
 whole of ``make signoff``, in a clean clone. The bench's time stays a listed miss: the sign-off command noted
 253 s for the ECO's ten runs.
+
+Repair probe
+------------
+
+The ECO stage runs no design repair: it chooses reset and scan enable nets
+with room for the new loads and holds every touched net to the fanout
+limit of 8, and slew and capacitance are judged only by sign-off's
+electrical check, which passed. The issue's step of repairing fanout, slew
+and capacitance on every net the ECO joins is therefore not built, and
+stays open. ``make eco-repair-probe`` (``scripts/eco/repair_probe.tcl``,
+added after the release run at ``bd89f2f``, which it does not change) reads
+the ECO'd top with sign-off's slow parasitics, writes each touched net's
+driver, loads and worst slew, and counts what a design repair would change,
+without writing the database. On the ECO'd top of the working checkout
+(DEF ``55e3f3f7b101d01b``, the release run's) it gave:
+
+* no slew, capacitance or fanout violator in the whole design before any
+  repair, in the functional mode at the slow corner;
+* the touched nets' worst slew 0.563 ns, on ``u_egress.queue_full`` (two
+  loads, from the egress to the synchronizer beside the register file),
+  against the cells' limit of 2.507 ns, and at most 0.374 ns on the rest;
+* a design repair of the whole top on this database would add 1,872 cells
+  and resize 863, since the repair judges wires by its own estimates, not
+  by the extracted parasitics. The frozen check allows none of that, so a
+  repair as the issue asks would have to be limited to the touched nets;
+  that is left for the next ECO.
+
+.. code-block:: text
+
+   u_egress.queue_full               u_egress.queue_full$_DFF_PN0_/Q                2  0.563474
+   u_regs.u_queue_full_sync.stage_1  u_regs.u_queue_full_sync.stage_1$_DFF_PN0_/Q   2  0.086284
+   u_regs.u_queue_full_sync.q        u_regs.u_queue_full_sync.q$_DFF_PN0_/Q         2  0.132266
+   net2294                           rebuffer2294/X                                 8  0.373500
+   clknet_leaf_24__00545_            clkbuf_leaf_24__00545_/X                       6  0.063996
+   a design repair on this database would add 1872 cells and resize 863
