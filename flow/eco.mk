@@ -88,14 +88,15 @@ $(eco_top)/reports/eco_paths_%.txt: $(eco_top)/final.odb scripts/eco/paths.tcl $
 	  $(call pnr_run,scripts/eco/paths.tcl,$(eco_top)/paths_$*.log)
 
 # Repair probe: the touched nets' drivers and slews on sign-off's slow
-# parasitics, and what a design repair would change, without writing the
-# database (the ECO stage runs no design repair)
+# parasitics, and what a design repair would change over the whole design
+# and limited to the touched nets, without writing the database (the ECO
+# stage runs no design repair)
 .PHONY: eco-repair-probe
-eco-repair-probe: $(eco_top)/reports/eco_repair_probe.txt
-	cat $<
+eco-repair-probe: $(eco_top)/reports/eco_repair_probe_design.txt $(eco_top)/reports/eco_repair_probe_touched.txt
+	cat $^
 
-$(eco_top)/reports/eco_repair_probe.txt: $(eco_top)/final.odb scripts/eco/repair_probe.tcl $(part_views)
-	ECO_CORNER=slow ECO_ODB=$< ECO_EDITS=$(eco_top)/reports/eco_edits.txt ECO_REPORT=$@ FLOW_SDC=constraints/fsync_top.func.sdc \
-	  ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$(eco_spef_slow).spef \
-	  FLOW_OUT=$(eco_top)/repair_probe FLOW_THREADS=2 FLOW_PART_DIR=$(part) \
-	  $(call pnr_run,scripts/eco/repair_probe.tcl,$(eco_top)/repair_probe.log)
+$(eco_top)/reports/eco_repair_probe_%.txt: $(eco_top)/final.odb scripts/eco/repair_probe.tcl $(part_views)
+	ECO_PROBE_SCOPE=$* ECO_CORNER=slow ECO_ODB=$< ECO_EDITS=$(eco_top)/reports/eco_edits.txt ECO_REPORT=$@ \
+	  FLOW_SDC=constraints/fsync_top.func.sdc ECO_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$(eco_spef_slow).spef \
+	  FLOW_OUT=$(eco_top)/repair_probe_$* FLOW_THREADS=2 FLOW_PART_DIR=$(part) \
+	  $(call pnr_run,scripts/eco/repair_probe.tcl,$(eco_top)/repair_probe_$*.log)

@@ -294,7 +294,8 @@ stays open. ``make eco-repair-probe`` (``scripts/eco/repair_probe.tcl``,
 added after the release run at ``bd89f2f``, which it does not change) reads
 the ECO'd top with sign-off's slow parasitics, writes each touched net's
 driver, loads and worst slew, and counts what a design repair would change,
-without writing the database. On the ECO'd top of the working checkout
+over the whole design and limited to the touched nets, without writing the
+database. On the ECO'd top of the working checkout
 (DEF ``55e3f3f7b101d01b``, the release run's) it gave:
 
 * no slew, capacitance or fanout violator in the whole design before any
@@ -302,11 +303,22 @@ without writing the database. On the ECO'd top of the working checkout
 * the touched nets' worst slew 0.563 ns, on ``u_egress.queue_full`` (two
   loads, from the egress to the synchronizer beside the register file),
   against the cells' limit of 2.507 ns, and at most 0.374 ns on the rest;
-* a design repair of the whole top on this database would add 1,872 cells
-  and resize 863, since the repair judges wires by its own estimates, not
-  by the extracted parasitics. The frozen check allows none of that, so a
-  repair as the issue asks would have to be limited to the touched nets;
-  that is left for the next ECO.
+* a design repair of the whole top on this database would add 2,792 cells
+  and resize 882, since the repair judges wires by its own estimates (the
+  flow's wire models), not by the extracted parasitics. The frozen check
+  allows none of that;
+* a repair limited to the touched nets (every other net, and every cell
+  but the touched nets' drivers, held untouched) would add two buffers
+  for slew and resize four of the buffers that drive the reset and scan
+  enable nets which took new loads (``rebuffer1495``, ``1801``, ``2249``
+  and ``2294``, ``buf_1`` to ``buf_2``), again on its own estimates: on
+  sign-off's parasitics those nets' worst slew is 0.374 ns against 2.507 ns.
+
+That limited repair is what the ECO stage lacks. It was not applied here:
+it would change the layout that the release run at ``bd89f2f`` signed off,
+and the ECO's sign-off level, its own checks and a new release run would
+have to follow, about three hours that this work did not have after the
+release run. It stays open for the next ECO.
 
 .. code-block:: text
 
@@ -315,4 +327,11 @@ without writing the database. On the ECO'd top of the working checkout
    u_regs.u_queue_full_sync.q        u_regs.u_queue_full_sync.q$_DFF_PN0_/Q         2  0.132266
    net2294                           rebuffer2294/X                                 8  0.373500
    clknet_leaf_24__00545_            clkbuf_leaf_24__00545_/X                       6  0.063996
-   a design repair on this database would add 1872 cells and resize 863
+   a repair of scope design on this database would add 2792 cells and resize 882
+   a repair of scope touched on this database would add 2 cells and resize 4
+     added load_slew5365 sg13g2_buf_2
+     added load_slew5366 sg13g2_buf_1
+     resized rebuffer1495 sg13g2_buf_1 to sg13g2_buf_2
+     resized rebuffer1801 sg13g2_buf_1 to sg13g2_buf_2
+     resized rebuffer2249 sg13g2_buf_1 to sg13g2_buf_2
+     resized rebuffer2294 sg13g2_buf_1 to sg13g2_buf_2
