@@ -31,7 +31,10 @@ ECO
    it as the reference for equivalence, and edits the routed top with
    ``flow/fsync_top/eco.tcl``: three scan flops and four gates added, one
    gate removed, no cell moved, 30 nets rerouted. It is signed off as
-   ``fsync_top_eco``, with the same worst slack and power as the top.
+   ``fsync_top_eco``, with the same worst slack and power as the top. The
+   stage repairs no slew or capacitance on the nets it joins; sign-off's
+   electrical check passed on them (run record "Release 1.4 ECO runs",
+   section Repair probe).
 
 Bench
    The release 1.4 bench is a patch of the committed one with six new
