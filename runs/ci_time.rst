@@ -257,3 +257,32 @@ The second lane reached the ECO step 709 s after the start. With the ECO
 step's 315 s of run D it would have ended about 550 s before the mutant
 check, so ``make ci`` would still take about the mutant check's 1,571 s;
 that was not run after the fix.
+
+The CI run of 9457f8e
+---------------------
+
+``.ci/run`` in a clean clone of ``9457f8e`` with an empty build folder and
+an empty HOME, on the 15 cores of the same machine with nothing else
+running, passed in 1,823 s. The second lane, now with the ECO step, ended
+at 02:58:21, 1,181 s after the start and 642 s before the mutant check:
+
+.. code-block:: text
+
+   ci: started at 02:38:40 on 15 cores, 12 for the top's mutant check and 3 for the other steps
+   ci: ci-flow passed in 45 s, 02:38:40 to 02:39:25
+   ci: ci-floorplan passed in 0 s, 02:39:25 to 02:39:25
+   ci: ci-equivalence passed in 10 s, 02:39:25 to 02:39:35
+   ci: ci-early passed in 200 s, 02:39:35 to 02:42:55
+   ci: ci-function-part passed in 232 s, 02:42:55 to 02:46:47
+   ci: ci-function-top passed in 430 s, 02:46:47 to 02:53:57
+   ci: ci-function-eco passed in 264 s, 02:53:57 to 02:58:21
+   ci: ci-mutants-top passed in 1823 s, 02:38:40 to 03:09:03
+   ci: make ci ended with status 0 after 1823 s
+
+Against run C at ``7a6d64d`` on the same cores without the ECO step
+(1,555 s), the mutant check took 268 s longer. The second lane's steps
+also ran longer than in C (the top's bench and coverage 430 s against
+264 s), so the three cores of that lane and the mutant check's twelve
+slowed each other more than in C; the mutant check's own runs were not
+split out, so how much of the 268 s is the ECO step's share of the machine
+was not measured. The 20-minute aim is missed by about 10 minutes.
