@@ -299,3 +299,13 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`ci_time`
+   * - CI time at 9457f8e with the ECO step passing: 1,823 s on 15 idle cores, the second lane ending 642 s before the mutant check
+     - both
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci_time`
