@@ -288,9 +288,9 @@ Repair probe
 The ECO stage runs no design repair: it chooses reset and scan enable nets
 with room for the new loads and holds every touched net to the fanout
 limit of 8, and slew and capacitance are judged only by sign-off's
-electrical check, which passed. The issue's step of repairing fanout, slew
-and capacitance on every net the ECO joins is therefore not built, and
-stays open. ``make eco-repair-probe`` (``scripts/eco/repair_probe.tcl``,
+electrical check, which passed. A repair of fanout, slew and capacitance on
+every net the ECO joins is therefore not built into the stage, and stays
+open. ``make eco-repair-probe`` (``scripts/eco/repair_probe.tcl``,
 added after the release run at ``bd89f2f``, which it does not change) reads
 the ECO'd top with sign-off's slow parasitics, writes each touched net's
 driver, loads and worst slew, and counts what a design repair would change,
