@@ -94,10 +94,12 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	$(call ci_step,$(MAKE) $(ci_make) synth-top $(part_views) \
 	  && signoff run signoff/fsync_part.toml -j $(ci_side_jobs) --early $(FLOW_BUILD)/fsync_part/place.def --out $(CI_DIR)/early_part \
-	  && signoff run signoff/fsync_top.toml -j $(ci_side_jobs) --early $(SYNTH_DIR)/fsync_top/netlist.v --out $(CI_DIR)/early_top)
+	  && signoff run signoff/fsync_top.toml -j $(ci_side_jobs) --early $(SYNTH_DIR)/fsync_top/netlist.v --out $(CI_DIR)/early_top \
+	  && $(MAKE) --no-print-directory uncertainty-check UNC_LEVELS=fsync_top)
 
 ci-floorplan: ci-flow
-	$(call ci_step,$(MAKE) $(ci_make) $(FLOW_BUILD)/fsync_part/check.rpt && $(MAKE) $(ci_make) flow-check-case)
+	$(call ci_step,$(MAKE) $(ci_make) $(FLOW_BUILD)/fsync_part/check.rpt && $(MAKE) $(ci_make) flow-check-case \
+	  && $(MAKE) $(ci_make) uncertainty-check uncertainty-check-case UNC_LEVELS=fsync_part)
 
 # The parallel run must fail when one lane fails, show that step's log and
 # still finish the other lane. The top's checks are given a name that the
@@ -136,6 +138,7 @@ signoff_steps := \
   "four-state reset check on the routed netlists|$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case $(routed_netlists)" \
   "flat timing, clock skew and crossing table|$(MAKE) --no-print-directory flat-timing clock-skew crossing-table flat-check-case FLAT_SOURCE=signoff" \
   "read-back of the top's views|$(MAKE) --no-print-directory view-check view-check-case FLAT_SOURCE=signoff" \
+  "SRAM input uncertainty on the routed netlists|$(MAKE) --no-print-directory uncertainty-check uncertainty-check-case UNC_PART_NETLIST=$(FLOW_BUILD)/fsync_part/final.v UNC_TOP_NETLIST=$(FLOW_BUILD)/fsync_top/final.v" \
   "own checks on the ECO'd top|$(MAKE) --no-print-directory eco-checks" \
   "new paths of the ECO|$(MAKE) --no-print-directory eco-paths"
 

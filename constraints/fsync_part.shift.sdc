@@ -8,10 +8,6 @@ create_clock -name clk_core -period 40.0 [get_ports {clk_core clk_d2 clk_d4}]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# SRAM inputs
-# The kit's Liberty, which flat timing reads, gives the SRAMs' write inputs about 0.03 ns less hold slack than the platform's copy that the flow and sign-off read (-0.020 against +0.011 ns on one path at the fast corner). The extra hold uncertainty at the SRAM clock pins makes the partition keep margin for both.
-set_clock_uncertainty -hold 0.12 [get_pins {u_history.u_sram_a.u_macro/A_CLK u_history.u_sram_b.u_macro/A_CLK u_history.u_sram_c.u_macro/A_CLK}]
-
 # Variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -123,5 +123,4 @@ The partition's SRAMs take clk_core from the leaves of its tree, like the
 registers beside their pins. A branch that clocked them 0.8 ns early was
 tried for release 1.1 and taken back, because flat timing counts the SRAM
 clock pins in the clk_core skew of the partition and read 1.010 ns. Their
-input hold is met by delay cells, and their clock pins take 0.12 ns of hold
-uncertainty.
+input hold is met by delay cells, with the clocks' own uncertainty.

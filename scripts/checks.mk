@@ -115,3 +115,40 @@ port-loads-case:
 	@grep "^loads: FAIL" $(CHECKS_DIR)/loads_case/loads.log
 	@grep -q "^loads: FAIL smp0_data\[0\] loads" $(CHECKS_DIR)/loads_case/loads.log || { echo "checks: FAIL the heavy port was not named"; exit 1; }
 	@echo "checks: the port load check failed the heavy sample port"
+
+# Clock uncertainty at the SRAM inputs, in both modes of both levels
+UNC_PART_NETLIST ?= build/synth/fsync_part/netlist.v
+UNC_TOP_NETLIST ?= build/synth/fsync_top/netlist.v
+UNC_PART_VIEW ?= build/flow/fsync_part/fsync_part_slow.lib
+UNC_PART_LIMITS ?= signoff/fsync_part.limits.toml
+UNC_TOP_LIMITS ?= signoff/fsync_top.limits.toml
+UNC_LEVELS ?= fsync_part fsync_top
+unc_netlist = $(if $(filter fsync_part,$(1)),$(UNC_PART_NETLIST),$(UNC_TOP_NETLIST))
+unc_limits = $(if $(filter fsync_part,$(1)),$(UNC_PART_LIMITS),$(UNC_TOP_LIMITS))
+unc_views = $(if $(filter fsync_top,$(1)),$(UNC_PART_VIEW))
+
+# Check one level and mode: $(call unc_check,LEVEL,SDC,REPORT)
+unc_check = UNC_LEVEL=$(1) UNC_NETLIST=$(call unc_netlist,$(1)) UNC_VIEWS="$(call unc_views,$(1))" UNC_SDC=$(2) \
+  UNC_LIMITS=$(call unc_limits,$(1)) UNC_REPORT=$(3) sta -no_init -no_splash -exit scripts/uncertainty/check.tcl
+
+.PHONY: uncertainty-check uncertainty-check-case
+uncertainty-check:
+	@mkdir -p $(CHECKS_DIR)/uncertainty
+	@status=0; for level in $(UNC_LEVELS); do for mode in func shift; do \
+	  log=$(CHECKS_DIR)/uncertainty/$$level.$$mode.log; \
+	  $(MAKE) --no-print-directory -s -f $(checks_makefile) uncertainty-one UNC_ONE_LEVEL=$$level \
+	    UNC_ONE_SDC=constraints/$$level.$$mode.sdc UNC_ONE_REPORT=$(CHECKS_DIR)/uncertainty/$$level.$$mode.tsv > $$log 2>&1 || status=1; \
+	  grep "^uncertainty:" $$log || { echo "uncertainty: FAIL no result in $$log"; status=1; }; \
+	done; done; exit $$status
+
+.PHONY: uncertainty-one
+uncertainty-one:
+	$(call unc_check,$(UNC_ONE_LEVEL),$(UNC_ONE_SDC),$(UNC_ONE_REPORT))
+
+# A hold-only uncertainty at the SRAM clock pins must fail the setup checks
+unc_case_message := uncertainty: FAIL u_history.u_sram_a.u_macro/A_ADDR\[0\] max check takes 0.0 ns against 0.26 ns
+uncertainty-check-case:
+	@mkdir -p $(CHECKS_DIR)/uncertainty_case
+	$(call expect_failure,uncertainty-one UNC_ONE_LEVEL=fsync_part UNC_ONE_SDC=tests/cases/sram_hold_only/fsync_part.func.sdc \
+	  UNC_ONE_REPORT=$(CHECKS_DIR)/uncertainty_case/fsync_part.tsv,$(CHECKS_DIR)/uncertainty_case/check.log,$(unc_case_message))
+	@echo "checks: the uncertainty check failed the hold-only SRAM pin uncertainty"

@@ -31,7 +31,7 @@ eco_inputs := $(foreach file,final.def final.odb final.v final.gds fsync_top.lef
   $(eco_part_netlist) $(part)/final.gds $(part)/fsync_part.lef
 
 .PHONY: eco-checks eco-inputs eco-scan-shift eco-scan-shift-case eco-reset-xcheck eco-reset-xcheck-case eco-flat \
-  eco-layout-check eco-layout-check-case eco-port-loads eco-antenna eco-view-check eco-handoff-sdc eco-handoff-sdc-check eco-handoff
+  eco-layout-check eco-layout-check-case eco-uncertainty eco-port-loads eco-antenna eco-view-check eco-handoff-sdc eco-handoff-sdc-check eco-handoff
 
 # Every check with its bad case, one after another, each into its own
 # folder under ECO_CHECKS_DIR. The target fails at the end if any step did.
@@ -43,6 +43,7 @@ eco_steps := \
   "input port loads on sign-off's wires|eco-port-loads" \
   "antennas across the partition edge|eco-antenna" \
   "read-back of the top's views|eco-view-check" \
+  "SRAM input uncertainty|eco-uncertainty" \
   "plain hand-off SDC|eco-handoff-sdc-check"
 
 eco-checks: eco-inputs
@@ -152,6 +153,11 @@ eco-antenna:
 
 eco-view-check:
 	$(eco_make) $(eco_flat) VIEW_DIR=$(ECO_CHECKS_DIR)/views view-check view-check-case
+
+# SRAM input uncertainty on the ECO'd top, against its own limits
+eco-uncertainty:
+	$(eco_make) CHECKS_DIR=$(ECO_CHECKS_DIR)/checks UNC_LEVELS=fsync_top UNC_TOP_NETLIST=$(ECO_TOP_LAYOUT)/final.v \
+	  UNC_TOP_LIMITS=signoff/$(ECO_SIGNOFF_LEVEL).limits.toml uncertainty-check
 
 # Plain hand-off SDC. The bad case moves a budget of the top, whose
 # constraints the ECO leaves as they are.
