@@ -584,6 +584,7 @@ connect $bit1_gate B1 $bit1_term
 proc pick_leaf {flops count x y} {
   set best NULL
   set best_distance 1e12
+  set roots {}
   foreach name $flops {
     set net [pin_net [find_inst $name] CLK]
     lassign [tree_root $net] root gated
@@ -591,6 +592,7 @@ proc pick_leaf {flops count x y} {
       fail "the clock of $name passes a clock gate"
       continue
     }
+    lappend roots $root
     if {[load_count $net] + $count > $::fanout_limit} {
       continue
     }
@@ -600,7 +602,74 @@ proc pick_leaf {flops count x y} {
       set best_distance $d
     }
   }
+  if {$best ne "NULL"} {
+    return $best
+  }
+
+  # Fall back to the nearest leaf of the same ungated branch with room and
+  # a flop to stitch behind, since the tree may fill the named flops' leaves
+  foreach root [lsort -unique $roots] {
+    foreach net [tree_nets $root] {
+      if {[stitch_anchor $net {}] eq "" || [load_count $net] + $count > $::fanout_limit} {
+        continue
+      }
+      set d [distance $net $x $y]
+      if {$d < $best_distance} {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  if {$best ne "NULL"} {
+    note "the named flops' leaves are full, so the nearest leaf of the branch with room is [$best getName]"
+  }
   return $best
+}
+
+# The scan successor of a flop's output, through a hold buffer if any
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      return $iterm
+    }
+    if {[string match sg13g2_dlygate* [master_of $inst]] || [string match sg13g2_buf_* [master_of $inst]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 2} {
+        foreach next [$output getITerms] {
+          if {[$next isInputSignal] && [[$next getMTerm] getName] eq "SCD"} {
+            return $iterm
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# A flop on a leaf with a scan successor, other than the given cells and a
+# synchronizer's first stage, as {flop successor}
+proc stitch_anchor {leaf exclude} {
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || $inst in $exclude
+        || ![[$inst getMaster] isSequential] || [string match $::sync_first_stage [$inst getName]]} {
+      continue
+    }
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+      continue
+    }
+    set successor [scan_successor [$q getNet]]
+    if {$successor ne "NULL"} {
+      return [list $inst $successor]
+    }
+  }
+  return {}
 }
 
 set status_flops {}
@@ -678,51 +747,17 @@ join_tree $queue_full SCE [pin_net $pointer_anchor SCE] 1
 # Stitch the new flops into the chain behind a flop of the same leaf:
 # the flop's scan successor moves behind the new ones
 
-proc scan_successor {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD"} {
-      return $iterm
-    }
-    if {[string match sg13g2_dlygate* [master_of $inst]] || [string match sg13g2_buf_* [master_of $inst]]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && [llength [$output getITerms]] == 2} {
-        foreach next [$output getITerms] {
-          if {[$next isInputSignal] && [[$next getMTerm] getName] eq "SCD"} {
-            return $iterm
-          }
-        }
-      }
-    }
-  }
-  return NULL
-}
-
 proc stitch_after {leaf first last} {
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && $inst ne $first && $inst ne $last
-        && [[$inst getMaster] isSequential] && ![string match $::sync_first_stage [$inst getName]]} {
-      set q [$inst findITerm Q]
-      if {$q eq "NULL" || [$q getNet] eq "NULL"} {
-        continue
-      }
-      set successor [scan_successor [$q getNet]]
-      if {$successor eq "NULL"} {
-        continue
-      }
-      connect $first SCD [$q getNet]
-      connect [$successor getInst] [[$successor getMTerm] getName] [pin_net $last Q]
-      note "stitched [$first getName] to [$last getName] behind [$inst getName], ahead of [[$successor getInst] getName]"
-      return
-    }
+  set anchor [stitch_anchor $leaf [list $first $last]]
+  if {$anchor eq ""} {
+    fail "no flop on [$leaf getName] to stitch [$first getName] behind"
+    stop_on_failures eco
   }
-  fail "no flop on [$leaf getName] to stitch [$first getName] behind"
-  stop_on_failures eco
+  lassign $anchor inst successor
+  set q [[$inst findITerm Q] getNet]
+  connect $first SCD $q
+  connect [$successor getInst] [[$successor getMTerm] getName] [pin_net $last Q]
+  note "stitched [$first getName] to [$last getName] behind [$inst getName], ahead of [[$successor getInst] getName]"
 }
 
 stitch_after $pclk_leaf $sync_stage $sync_out
