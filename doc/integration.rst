@@ -221,8 +221,9 @@ registers must meet setup within those 7.8 ns, wire and clock insertion
 from the pin included, and hold on their own side. ``dsc_ready`` must reach
 its pin within 7.8 ns of the rising edge there.
 
-``dsc_clk`` stops while the core family is in reset and restarts with full
-periods, and ``dsc_valid`` stays low until the first descriptor.
+``dsc_clk`` gives its last rising edge at most two root edges after
+``rst_n`` falls, with ``dsc_valid`` already low, and restarts with full
+periods. ``dsc_valid`` stays low until the first descriptor.
 
 APB
 ---
@@ -247,9 +248,9 @@ block in this order:
 #. Release ``rst_n`` and send ``div_sync``. Pulses before the fifth root
    edge after the release are ignored.
 #. The core family leaves reset in every partition at once, 9 root edges
-   after the edge that samples the pulse. From 4 root edges later it takes
-   samples, starting at the next ``smpN_first``. ``dsc_clk`` restarts at
-   least one clk_d2 period after the release.
+   after the edge that samples the pulse, and ``dsc_clk`` restarts at that
+   edge. From 4 root edges later the block takes samples, starting at the
+   next ``smpN_first``.
 #. ``STATUS.CORE_RESET`` falls, and ``STATUS.CONFIG_VALID`` rises when the
    first configuration copy is complete.
 

@@ -59,9 +59,10 @@ Descriptors
 The descriptor port is a valid/ready interface on ``dsc_clk``. A descriptor
 moves at a rising edge of ``dsc_clk`` at which ``dsc_valid`` and ``dsc_ready``
 are both high. While ``dsc_valid`` is high and ``dsc_ready`` low,
-``dsc_data`` stays unchanged. ``dsc_valid`` is low while the core family is in
-reset and stays low until a descriptor is accepted after reset. ``dsc_clk``
-stops while the core family is in reset and restarts with full periods.
+``dsc_valid`` stays high and ``dsc_data`` unchanged. ``dsc_valid`` is low
+while the core family is in reset and stays low until a descriptor is
+accepted after reset. ``dsc_clk`` gives its last rising edge at most two root
+edges after ``rst_n`` falls and restarts with full periods.
 Descriptors leave in the order in which the arbiter accepted them.
 
 APB
@@ -106,7 +107,9 @@ offset  register        access reset            fields
 
 The counters are 32 bits, wrap, count in clk_d2, and are cleared by
 ``rst_n``. They read as snapshots, refreshed by a free-running loop; all seven
-are taken in one clk_d2 cycle, so they agree with each other.
+are taken in one clk_d2 cycle, so they agree with each other. A read
+includes every event reported 16 pclk cycles or more before its access
+phase.
 
 Status bits
 ~~~~~~~~~~~
@@ -188,7 +191,8 @@ snapshot loop updates it                pclk copy changes only between APB trans
 APB write to a counter                  ignored, ``apb_pslverr`` low
 Configuration written during a copy     the holding register keeps the value taken at the
                                         start of the round trip; the new value goes with the
-                                        next one, within about 20 pclk cycles
+                                        next one and is used within 8 pclk cycles of the
+                                        write, in the same core cycle in all four partitions
 Configuration written while ``rst_n``   completes in pclk and is copied after the release,
 is low                                  before the first hit decision
 Two partitions with a record ready in   round-robin from the partition after the one last
@@ -200,9 +204,12 @@ Hit with the hypothesis table full      dropped, ``evt_drop`` pulses, counted in
 Record with the store full              ``hyp_ready`` stays low, the partition holds it
 Two table entries waiting for a chunk   the lower entry reads in this slot, the other in a
 in one slot                             later slot of the same eight rounds
-Queue full with ``dsc_ready`` low       the arbiter waits; frames stay in the store; stale
-                                        frames (2^15 U after their start) are dropped;
-                                        from release 1.4 ``STATUS.QUEUE_FULL`` reads 1
+Queue full with ``dsc_ready`` low       the arbiter holds the frame it accepted last and
+                                        pushes it without judging it again once the queue
+                                        takes it. The other frames stay in the store and
+                                        are judged after that, the stale rule (2^15 U
+                                        after their start) included. From release 1.4
+                                        ``STATUS.QUEUE_FULL`` reads 1
 ``div_sync`` after release, agreeing    no effect
 ``div_sync`` after release, disagreeing ignored, ``STATUS.SYNC_ERROR`` set
 No ``div_sync`` after ``rst_n`` rises   the core family stays in reset

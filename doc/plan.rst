@@ -57,7 +57,9 @@ Sample ingress
 A partition receives one transfer per clk_d4 cycle on ``smp_data[7:0]``,
 ``smp_valid`` and ``smp_first``. The channelizer sends ``STREAMS`` valid
 samples per round, streams in order, with ``smp_first`` set on the sample of
-stream 0. ``smp_data`` is a two's-complement discriminator value.
+stream 0. ``smp_data`` is a two's-complement discriminator value. A round
+lasts 72 slots. The ingress takes any round of at least ``STREAMS`` slots,
+but the arbiter's frame times assume 72.
 
 The ingress keeps a stream counter and a 9-bit round counter. A valid
 transfer with ``smp_first`` set starts a new round as stream 0. Each further
@@ -191,7 +193,7 @@ For each sample with hit decisions enabled:
 Hit decisions are enabled when the configuration has been copied since the
 last reset, ``CTRL.ENABLE`` is set and the 192-round dead time has passed.
 Disabling stops new windows from opening. A window already open runs to its
-end.
+end as if enabled, replacements included.
 
 Latency and timestamp
 ~~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +234,14 @@ rounds, so the read never meets the write of its own entry.
 
 An entry with both chunks joins the output queue, in the order in which the
 second chunks were read. The output sends the record of the oldest queued
-entry and frees it when the last word has been taken.
+entry and frees it when the last word has been taken. While the hypothesis
+store has a free slot, an entry is freed within 322 clk_d2 cycles of its
+second chunk read. Until its record is complete the collector takes at most
+32 records (the seven that can be queued ahead of it, its own, and three
+from other partitions before each of these eight), at most 10 clk_d2 cycles
+each (a cycle to start, six words and up to three cycles lost to store
+reads). One cycle is added for the entry to reach the output and one for
+its release.
 
 Partition record
 ~~~~~~~~~~~~~~~~
@@ -350,6 +359,13 @@ inside the 1.16 s after which a difference would change sign. After each
 ``rst_n`` release the arbiter clears all 256 entries before it judges a
 frame.
 
+While the queue takes descriptors, the decoder and the arbiter take the
+frames in store order and spend at most 49 clk_d2 cycles on each: up to 16
+to receive the record, 26 to decode and check it, and 7 for the arbiter to
+finish a sweep step, judge the frame and pass it on. A frame is therefore
+judged within 50 clk_d2 cycles of the collector taking its last word, plus
+49 for each frame ahead of it.
+
 Descriptor queue
 ----------------
 
@@ -387,7 +403,11 @@ so a write during the copy can't give a mixed value. The request and
 acknowledge are toggles, each through a two-flop synchronizer, and the
 holding register crosses under a maximum delay of one clk_core period that
 ignores clock latency, with its hold check removed. The loop restarts after every ``rst_n`` release, and the
-partitions' peak pickers stay idle until the first complete copy. APB writes
+partitions' peak pickers stay idle until the first complete copy. A copy
+starts only from a register file out of reset. When ``presetn`` is still low
+at ``R``, the first copy therefore starts at the tenth pclk edge after
+``presetn`` rises and carries the bank as it stands then, which is the
+defaults unless a write has completed before that edge. APB writes
 complete in pclk whatever the state of the core family.
 
 ``TS_PRESET`` is the exception. It is used only while the core family is in
@@ -396,6 +416,8 @@ low, or before the ``rst_n`` pulse that is to load it.
 
 The event counters live in clk_d2 and reach pclk as snapshots over a loop of
 the same kind. All counters of one snapshot are taken in one clk_d2 cycle.
+How old a snapshot can be when it is read is bounded in the interface
+description, section Registers.
 
 Identification and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,10 +487,11 @@ Divider and div_sync
 cycle. A pulse sampled at root edge ``E`` means that ``E + 1`` is a common
 rising edge, as for the channelizer's own divider. A pulse held high for two
 or more cycles marks a different edge in each of them, so after release it
-sets ``STATUS.SYNC_ERROR``. While the core family is in reset, a pulse loads the phase
-counter so. After the core family has left reset, a pulse that agrees with
-the counter changes nothing, and one that disagrees is ignored and sets the
-sticky bit ``STATUS.SYNC_ERROR``, which only ``rst_n`` clears.
+sets ``STATUS.SYNC_ERROR``. A pulse sampled before the top releases the core
+reset (section Resets, step 3) loads the phase counter so. From that release
+on, four root edges before the core family leaves reset, a pulse that
+agrees with the counter changes nothing, and one that disagrees is ignored
+and sets the sticky bit ``STATUS.SYNC_ERROR``, which only ``rst_n`` clears.
 
 Resets
 ~~~~~~
@@ -477,23 +500,31 @@ Resets
 ``presetn`` resets the register file alone. Both are asynchronous inputs.
 
 #. ``rst_n`` is synchronized by two clk_core flops (asynchronous assertion).
-#. On reset entry the ``dsc_clk`` gate is closed first. One root cycle later
-   the phase counter is cleared by a synchronous load and held at 0 until the
-   divider's own reset ends, four root edges after ``rst_n`` rises. clk_d2,
-   clk_d4 and ``dsc_clk`` therefore stop in that time, and no clock carries a
-   runt pulse, because every gate enable changes only on a root edge.
+#. The core family's reset asserts at once, but the divider takes it through
+   two more root flops, so that no gate enable can go metastable in its
+   latch. The ``dsc_clk`` gate therefore closes only at the second root edge
+   after ``rst_n`` falls, and ``dsc_clk`` can still give one full pulse at the
+   first or the second of these edges, with ``dsc_valid`` already low. One
+   root cycle later the phase counter is cleared by a synchronous load and
+   held at 0 until the divider's own reset ends, four root edges after
+   ``rst_n`` rises. clk_d2, clk_d4 and ``dsc_clk`` therefore stop in that
+   time, and no clock carries a runt pulse, because every gate enable changes
+   only on a root edge.
 #. The first ``div_sync`` sampled at the fifth root edge after ``rst_n``
    rises or later sets a flag and aligns the counter. Earlier pulses are
    ignored. The top releases the core reset at the
    first common rising edge at which the flag was already set, 4 root edges
-   after the aligning edge ``E + 1``.
+   after the aligning edge ``E + 1``. A later pulse sampled at ``E'`` before
+   that release realigns the counter, and the top then releases at
+   ``E' + 1``.
 #. Each partition and the top's own core logic retime that reset through four
-   clk_core flops, so the core family leaves reset at ``R = E + 9``, a common
-   rising edge, in every instance at once. The first sample port transfer
-   captured out of reset is the one at ``R + 4``.
-#. ``dsc_clk`` reopens at the first common rising edge at least one full
-   clk_d2 period after both the release and the last aligning pulse, so the
-   SoC never sees a clk_d2 period shorter than 17.36 ns.
+   clk_core flops, so the core family leaves reset in every instance at once,
+   at the common rising edge ``R = E + 9``, or ``R = E' + 5`` after a
+   realigning pulse. The first sample port transfer captured out of reset is
+   the one at ``R + 4``.
+#. ``dsc_clk`` reopens at ``R``, also after a realigning pulse. That is four
+   root edges after the top's release, so the SoC never sees a clk_d2 period
+   shorter than 17.36 ns.
 
 ============================= ====================================== ==========================
 unit, register or port        ``rst_n`` alone                        ``presetn`` alone
@@ -505,9 +536,13 @@ timestamps                    load ``TS_PRESET`` at ``R``            keep runnin
 hyp ports, store, decoder     emptied, records in flight are lost    keep running
 scoreboard                    cleared in 256 clk_d2 cycles           keep running
 descriptor queue, dsc port    emptied, ``dsc_valid`` low             keep running
-``dsc_clk``                   stopped from entry until reopened      keeps running
+``dsc_clk``                   one pulse at most, then stopped until  keeps running
+                              ``R``
 event counters (clk_d2)       cleared                                keep counting
-configuration shadow          invalid until the next copy            takes the defaults at the next copy
+configuration shadow          reset values (the register defaults    takes the defaults at the next copy
+                              with ``ENABLE`` clear) until the next
+                              copy, so DC tracking uses
+                              ``DC_SHIFT`` 6
 configuration bank (pclk)     kept                                   defaults
 counter snapshots (pclk)      show 0 after the next loop             0, then refreshed
 ``STATUS.SYNC_ERROR``         cleared                                0 at first, then the flag
