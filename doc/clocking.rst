@@ -19,8 +19,9 @@ fourth root edge. A divided clock is high for one root high phase.
 ``div_sync`` comes from the SoC clock controller, which aligns the
 channelizer's own divide-by-4 with the same pulse. A pulse marks the next
 root edge as a common rising edge, and it loads the phase counter only
-while the core family is in reset. The core family leaves reset after the
-first pulse, on one common rising edge in every instance. A later pulse
+until the top releases the core reset, four root edges before the core
+family leaves reset. The core family leaves reset after the first pulse, on
+one common rising edge in every instance. A later pulse
 that disagrees with the counter is ignored and sets ``STATUS.SYNC_ERROR``.
 The specification gives the sequence in its sections Divider and div_sync
 and Resets.
