@@ -5,8 +5,9 @@ This is what the SoC sees at the ports and registers of ``fsync_top``, and
 what a partition ``fsync_part`` sees at its own ports. Function and numbers
 are defined in the specification; this page gives the signals, the
 handshakes and the outcome wherever two requests can meet on one address or
-resource. It describes release 1.4. Releases 1.0 to 1.3 differ only in the
-ID value and STATUS bit 3, as the register tables show.
+resource. It describes releases 1.4 and 1.5, which have the same function.
+Releases 1.0 to 1.3 differ only in the ID value and STATUS bit 3, as the
+register tables show.
 
 Top-level ports
 ---------------

@@ -24,10 +24,10 @@ Normal operation follows a sample from the port to the descriptor. Every
 number that verification needs is given once, in the section of the unit that
 owns it. Ports and registers are in the interface description.
 
-This is the specification of release 1.4. Its function differs from that of
-releases 1.0 to 1.3 only in the ID value and STATUS bit 3, which release 1.4
-adds to the routed top of release 1.3 as a functional ECO (section
-Functional ECO of release 1.4).
+This is the specification of releases 1.4 and 1.5, which have the same
+function. It differs from that of releases 1.0 to 1.3 only in the ID value
+and STATUS bit 3, which both add to the routed top as a functional ECO
+(section Functional ECO of release 1.4).
 
 .. contents::
    :local:
@@ -1050,12 +1050,14 @@ total      3.0%    32.4 mV
 Functional ECO of release 1.4
 -----------------------------
 
-The top of release 1.4 is the routed top of release 1.3 with
-``queue_full``, ``u_queue_full_sync``, STATUS bit 3 and the ID revision 2
-added by a functional ECO, and its partition is that of release 1.3. The
-partitions, the constraints and the committed RTL and flow scripts stay as
-they are, so make still rebuilds release 1.3 of both levels from the
-committed files. The edited top is signed off as the level
+The shipped top is the routed frozen top, which has the function of
+release 1.3, with ``queue_full``, ``u_queue_full_sync``, STATUS bit 3 and
+the ID revision 2 added by a functional ECO. The committed RTL keeps the
+function of release 1.3, so make rebuilds the frozen top of both levels
+from the committed files and then edits it. Release 1.4 edits the top of
+release 1.3, and release 1.5 the top laid out against the release 1.5
+partition, whose constraints no longer replace the clocks' uncertainty at
+the SRAM clock pins. The edited top is signed off as the level
 ``fsync_top_eco``.
 
 The changes of the RTL, the testbench and the model are patches in
@@ -1064,8 +1066,8 @@ The changes of the RTL, the testbench and the model are patches in
 synthesis script. That netlist is not laid out. It is the reference against
 which the edited top is proved equivalent.
 
-The script ``flow/fsync_top/eco.tcl`` edits the routed top database of
-release 1.3 and finds every object by query:
+The script ``flow/fsync_top/eco.tcl`` edits the routed frozen top database
+and finds every object by query:
 
 #. Add three scan flops: ``queue_full`` in the egress and the two stages of
    ``u_queue_full_sync`` in the register file.
@@ -1087,7 +1089,8 @@ release 1.3 and finds every object by query:
 Each new flop takes its clock from a leaf of an ungated branch. The
 synchronizer flops use a leaf of the pclk branch that clocks the existing
 STATUS synchronizers, and ``queue_full`` a leaf of the clk_d2 branch of the
-egress pointers. A leaf behind one of the design's own clock gates (the
+egress pointers. A leaf that clocks those flops is taken first, and the
+nearest leaf of the same branch with room when all of those are full. A leaf behind one of the design's own clock gates (the
 TS_PRESET and threshold bank gates, or the egress data gate) is never used,
 because it would stop the new flop between enables. A leaf is used only if
 it drives at most eight loads of any kind after the new connection, clock
@@ -1117,7 +1120,7 @@ The router may also reroute neighbours of a touched net, which the limit on
 rerouted nets allows for. The sign-off configuration of ``fsync_top_eco``
 includes the top's locked limits and the same partition macro, reads the
 patched RTL, bench and netlist, and lists the new crossing. Its frozen table
-starts from the routed top of release 1.3 and keeps the ports, pins, pin
+starts from the routed frozen top and keeps the ports, pins, pin
 order, outline, placement and clock tree. The new sinks, a new leaf buffer
 and the removed read-data gates are its only exceptions, each with its
 reason. The frozen check counts no filler cell, so the fillers taken out
