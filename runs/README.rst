@@ -309,3 +309,33 @@ estimated parasitics and ideal clocks.
      - 
      - 
      - :doc:`ci_time`
+   * - release 1.5 layouts in the working checkout at dd87937: partition without the SRAM pin uncertainty, top against its views; the ECO stage first stopped on full STATUS synchronizer leaves, then passed with the nearest leaf of the branch; sign-off figures renewed with --record
+     - both
+     - sign-off (some checks)
+     - 1.311 (top and ECO'd top), 0.860 (partition)
+     - 0
+     - 0.097 (top and ECO'd top), 0.034 (partition)
+     - 0
+     - 0
+     - 234,010 (top cells), 740,662 (partition cells)
+     - :doc:`release_1_5`
+   * - release 1.5 sign-off at b15b1cc: one make signoff in a clean clone, SIGNOFF PASS at fsync_part (30), fsync_top (31) and fsync_top_eco (32), every own step passing, make uncertainty-check among them
+     - both
+     - sign-off
+     - 1.311 (top and ECO'd top), 0.860 (partition)
+     - 0
+     - 0.097 (top and ECO'd top), 0.034 (partition)
+     - 0
+     - 0 (DRC clean)
+     - 234,230 (ECO'd top cells), 740,662 (partition cells)
+     - :doc:`release_1_5`
+   * - CI at b8fd348 with the SRAM uncertainty check: passed in 3,091 s on 8 cores beside the release 1.5 run's own checks
+     - both
+     - global placement (CI)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`ci_time`

@@ -286,3 +286,30 @@ also ran longer than in C (the top's bench and coverage 430 s against
 slowed each other more than in C; the mutant check's own runs were not
 split out, so how much of the 268 s is the ECO step's share of the machine
 was not measured. The 20-minute aim is missed by about 10 minutes.
+
+The CI run of b8fd348
+---------------------
+
+``.ci/run`` with ``CI_JOBS=8`` in a clean clone of ``b8fd348``, with an
+empty build folder and an empty HOME, passed in 3,091 s. It ran beside the
+own checks of the release 1.5 run on the same machine, so its time is not
+that of an idle machine and is not compared with the runs above. The
+floorplan step and the early step now run ``make uncertainty-check`` and
+its bad case (partition) and ``make uncertainty-check`` (top):
+
+.. code-block:: text
+
+   ci: started at 21:12:01 on 8 cores, 6 for the top's mutant check and 2 for the other steps
+   ci: ci-flow passed in 57 s, 21:12:01 to 21:12:58
+   ci: ci-floorplan passed in 9 s, 21:12:58 to 21:13:07
+   ci: ci-equivalence passed in 14 s, 21:13:07 to 21:13:21
+   ci: ci-early passed in 231 s, 21:13:21 to 21:17:12
+   ci: ci-function-part passed in 377 s, 21:17:12 to 21:23:29
+   ci: ci-function-top passed in 504 s, 21:23:29 to 21:31:53
+   ci: ci-function-eco passed in 357 s, 21:31:53 to 21:37:50
+   ci: ci-mutants-top passed in 3091 s, 21:12:01 to 22:03:32
+   ci: make ci ended with status 0 after 3091 s
+
+A first start of the same run on all 15 cores, beside the ECO level's
+mutant check of the release run, was stopped after eight minutes to keep
+the machine from being oversubscribed; its steps up to then had passed.
