@@ -64,8 +64,8 @@ Measured figures
 ----------------
 
 The table sets the budgets beside flat timing of the routed top over the
-four partitions in functional mode, from the release 1.2 run at commit
-``de4ba62`` (R in the last column). The figures are defined in the
+four partitions in functional mode, from the release 1.5 run at commit
+``b15b1cc`` (R in the last column). The figures are defined in the
 specification, section Insertion and skew across the hierarchy. Insertion
 is that of the latest flop of any clock in the group, and crossing skew is
 the larger in size of the two directions. All figures are in ns.
@@ -75,23 +75,23 @@ group       corner insertion      skew     skew   skew   skew pclk     crossing 
                                   clk_core clk_d2 clk_d4 (insertion)   clk_d2   clk_d4
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 budget             4.5, limit 5.1 0.6      0.6    0.6    0.6           0.6      0.6
-u_part0     slow   3.902          0.263    0.010  0.162  none          0.220    0.193    R
-u_part0     fast   1.714          0.142    0.010  0.060  none          0.110    0.122    R
-u_part1     slow   3.907          0.263    0.010  0.162  none          0.219    0.196    R
-u_part1     fast   1.717          0.142    0.010  0.060  none          0.109    0.124    R
-u_part2     slow   3.902          0.263    0.010  0.162  none          0.196    0.175    R
-u_part2     fast   1.712          0.142    0.010  0.060  none          0.093    0.109    R
-u_part3     slow   3.893          0.263    0.010  0.162  none          0.181    0.159    R
-u_part3     fast   1.705          0.142    0.010  0.060  none          0.081    0.097    R
-top         slow   3.847          0.181    0.124  none   0.042 (2.022) 0.207    none     R
-top         fast   1.634          0.086    0.066  none   0.033 (0.882) 0.098    none     R
-whole die   slow   3.907          0.305    0.124  0.174  0.042 (2.022) 0.220    0.196    R
-whole die   fast   1.717          0.159    0.092  0.071  0.033 (0.882) 0.110    0.124    R
+u_part0     slow   3.659          0.263    0.014  0.158  none          0.175    0.192    R
+u_part0     fast   1.614          0.122    0.012  0.061  none          0.084    0.118    R
+u_part1     slow   3.667          0.263    0.014  0.158  none          0.177    0.199    R
+u_part1     fast   1.619          0.122    0.012  0.061  none          0.086    0.123    R
+u_part2     slow   3.688          0.263    0.014  0.158  none          0.175    0.198    R
+u_part2     fast   1.633          0.122    0.012  0.061  none          0.083    0.123    R
+u_part3     slow   3.683          0.263    0.014  0.158  none          0.168    0.186    R
+u_part3     fast   1.629          0.122    0.012  0.061  none          0.078    0.113    R
+top         slow   3.573          0.240    0.113  none   0.030 (1.749) 0.308    none     R
+top         fast   1.536          0.091    0.072  none   0.026 (0.766) 0.153    none     R
+whole die   slow   3.688          0.297    0.113  0.186  0.030 (1.749) 0.308    0.199    R
+whole die   fast   1.633          0.193    0.090  0.079  0.026 (0.766) 0.153    0.123    R
 =========== ====== ============== ======== ====== ====== ============= ======== ======== ===
 
 The partitions have no pclk registers and the top has no clk_d4 registers,
 so those entries read none. The insertion of pclk, in parentheses, counts
-from its own pin. The skew and crossing checks of the release 1.2 run
+from its own pin. The skew and crossing checks of the release 1.5 run
 passed, and the Crossing table, section Crossings, gives the slack of every
 crossing.
 
@@ -101,24 +101,20 @@ stage of the same run (latency from the root pin, in ns):
 ============== ===== ====== ======== ======== ====== ========= =========
 clock          sinks corner min      mean     max    skew      SRAM pins
 ============== ===== ====== ======== ======== ====== ========= =========
-clk_core       13    slow   3.363    3.374    3.388  0.025
-clk_core gated 72    slow   3.369    3.430    3.454  0.085     3.288
-clk_d2         1,646 slow   3.350    3.407    3.444  0.093
-pclk           361   slow   1.801    1.814    1.848  0.047
-clk_core       13    fast   1.449    1.453    1.458  0.009
-clk_core gated 72    fast   1.460    1.482    1.518  0.058     1.429
-clk_d2         1,646 fast   1.449    1.476    1.500  0.051
-pclk           361   fast   0.798    0.806    0.822  0.023
+clk_core       13    slow   3.120    3.121    3.121  0.001
+clk_core gated 72    slow   3.117    3.135    3.152  0.035     2.949
+clk_d2         1,646 slow   3.092    3.154    3.200  0.108
+pclk           361   slow   1.537    1.551    1.566  0.029
+clk_core       13    fast   1.348    1.349    1.349  0.001
+clk_core gated 72    fast   1.338    1.354    1.404  0.066     1.276
+clk_d2         1,646 fast   1.343    1.374    1.405  0.063
+pclk           361   fast   0.685    0.695    0.702  0.016
 ============== ===== ====== ======== ======== ====== ========= =========
 
 At that stage the worst skew between the top's gated clk_core sinks and its
-clk_d2 sinks is 0.154 ns from clk_core to clk_d2 and -0.152 ns the other
-way, at the slow corner (0.284 and -0.290 ns in release 1.1). The top's
-trees come out about 0.14 ns shorter than in release 1.1: the flow
-balances them against the partitions' views, which the new sample budgets
-changed (the view's clk_d4 latency at the slow corner is 1.627 ns in place
-of 1.651 ns), and its trunks to the partitions now have five buffers in
-front in place of six.
+clk_d2 sinks is 0.248 ns from clk_core to clk_d2 and -0.261 ns the other
+way, at the slow corner. The flow balances the top's trees against the
+partitions' views.
 
 The partition's SRAMs take clk_core from the leaves of its tree, like the
 registers beside their pins. A branch that clocked them 0.8 ns early was

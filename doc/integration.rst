@@ -5,11 +5,11 @@ Ratlam-FSYNC is a hard block of 3,950.40 x 2,633.82 um (10.40 mm2) that you
 place beside the channelizer. Four copies of the partition stand in a row
 along its south edge, ``u_part0`` in the west, below a band that holds the
 clock generator, the decoder, the register file and the three top SRAMs.
-The layout figures below come from the release 1.2 run at commit
-``de4ba62`` (run record "Release 1.2 sign-off run at de4ba62"). The release
-1.3 run at ``71f69dc`` and the release 1.4 run at ``bd89f2f`` rebuilt the
-same layouts of the partition and the frozen top with the same digests, so
-they hold for both releases.
+The layout figures below come from the release 1.5 run at commit
+``b15b1cc`` (run record "Release 1.5: SRAM input uncertainty restored").
+Release 1.5 lays out the partition and the top again, with the same pins
+and pin shapes as releases 1.2 to 1.4, and applies the release 1.4 ECO to
+the new top. The top that ships is the ECO'd top.
 
 Release 1.4 changes only what your driver sees. ID reads 0x4653_0002, and
 STATUS bit 3 QUEUE_FULL reads 1 while the descriptor queue is full, so that
@@ -18,14 +18,14 @@ rises. Read it as a level that lags the queue by one clk_d2 period and two
 pclk cycles, and that can show 1 once at the start of a drain (the
 interface description, section Status bits). After ``presetn`` alone the
 first two back-to-back reads of STATUS return 0 in bits 3:0. The pins,
-their places, the views' arcs and the constraints are those of release
-1.3; the ECO adds seven cells inside the top (run record "Release 1.4 ECO
-runs").
+their places and the top's constraints are those of release 1.3; the
+ECO adds seven cells inside the top and removes one (run record "Release
+1.4 ECO runs"). Release 1.5 has the same function.
 
 Pins
 ----
 
-The table gives the pin centres in the routed top of the release 1.2 run, x
+The table gives the pin centres in the routed top of the release 1.5 run, x
 from the west edge and y from the south edge. Every pin is 0.20 x 0.72 um, at a
 pitch of 2.88 um within a group (2.94 um on the west edge). Sample groups
 run ``first``, ``valid`` and ``data[0]`` to ``data[7]`` from west to east.
@@ -62,7 +62,7 @@ budget counts from the clk_d4 edge at their partition's ``clk_d4`` pin, the
 partition's boundary: in functional mode a sample may change from that edge
 on (0 ns) and must be stable 14 ns after it. Behind that pin each partition
 delays its sample inputs to cover its own clock latency, so the reference
-lies about 1.4 ns ahead of the capture registers, and a sample may change
+lies about 1.6 ns ahead of the capture registers, and a sample may change
 that much earlier than if it counted from them. Section Clock and div_sync
 gives the reference's delay behind the ``clk_core`` pin. Sign-off drove
 every input with ``sg13g2_buf_4`` and loaded every output with 10 fF.
@@ -74,24 +74,24 @@ Each sample port meets one buffer within 20 um of its pin, on a row under
 its partition, and that buffer alone drives the partition pin above it.
 Every other input port meets one buffer beside its pin. The table gives the
 load that each input port puts on your driver at the slow corner, from
-sign-off's extraction in the release 1.2 run (``make port-loads``, which
+sign-off's extraction in the release 1.5 run (``make port-loads``, which
 fails any port over 50 fF). A range covers the bits of a bus.
 
 ================================================ ==============
 port                                             load (fF)
 ================================================ ==============
-``clk_core``                                     38.8
-``pclk``                                         25.0
-``test_mode``                                    6.0
-``scan_en``                                      4.8
+``clk_core``                                     31.5
+``pclk``                                         28.4
+``scan_en``                                      10.8
+``rst_n``                                        10.6
+``test_mode``                                    6.1
 ``presetn``                                      4.8
-``rst_n``                                        4.7
 ``dsc_ready``                                    4.6
 ``div_sync``                                     4.5
 ``scan_in[7:0]``                                 4.3 to 4.5
-``apb_paddr[11:0]``                              4.6 to 5.1
-``apb_psel``, ``apb_penable``, ``apb_pwrite``    4.9 to 6.3
-``apb_pwdata[27:0]``                             4.2 to 9.4
+``apb_paddr[11:0]``                              4.7 to 5.3
+``apb_psel``, ``apb_penable``, ``apb_pwrite``    4.7 to 5.3
+``apb_pwdata[27:0]``                             4.4 to 6.2
 ``apb_pwdata[31:28]``                            none, not read
 ================================================ ==============
 
@@ -110,7 +110,7 @@ Keep-out and layers
 The flow sets no keep-out ring around the block. Inside it, an area of
 250 x 250 um at the north-east corner (x from 3,700.40 um, y from
 2,383.82 um) is kept free on every layer for the SoC's process monitor, and
-the routed top of the release 1.2 run has no cell or wire there.
+the routed top of the release 1.5 run has no cell or wire there.
 
 The partitions use Metal1 to TopMetal1. The top routes signals on Metal2 to
 TopMetal1 and lays power straps on TopMetal2, the top metal of the kit, over
@@ -129,15 +129,15 @@ drop in your grid up to them is not counted below.
 
 The static drop is held to 3% of each rail at the slow corner (1.08 V,
 125 C), shared as 1.0% for the top and 2.0% for each partition because the
-two drops add. In the release 1.2 run the block drew 44.76 mW on the
+two drops add. In the release 1.5 run the block drew 44.67 mW on the
 testbench's workload at that corner and used about 4% of the limit.
 
 =========== ====== ================== ==================
 level       limit  VDD                VSS
 =========== ====== ================== ==================
-top         1.0%   0.112% (1.21 mV)   0.100% (1.07 mV)
-partition   2.0%   0.016% (0.17 mV)   0.014% (0.15 mV)
-block       3.0%   0.128%             0.114%
+top         1.0%   0.111% (1.20 mV)   0.087% (0.94 mV)
+partition   2.0%   0.016% (0.17 mV)   0.013% (0.14 mV)
+block       3.0%   0.127%             0.100%
 =========== ====== ================== ==================
 
 The top's worst ``VDD`` drop lies at a sample port buffer on the rows under
@@ -153,28 +153,28 @@ The interface budgets count from the mean arrival of each clock at the
 block's registers, which the SoC sees as a latency after the clock pin. The
 samples count from the clk_d4 arrival at the partitions' ``clk_d4`` pins
 instead. The table gives these latencies from flat timing of the routed top
-over the four partitions (release 1.2 run, read-back of the views: mean of
+over the four partitions (release 1.5 run, read-back of the views: mean of
 early and late arrival over every register of the clock at both levels, or
 over the four partition pins). At the pin, an input budget grows by the
 latency and an output budget shrinks by it. The ``div_sync`` budget of
-3.5 ns, for example, is 6.96 ns after the ``clk_core`` edge at the pin at
-the slow corner, and the sample budget of 14 ns is 16.05 ns after it.
+3.5 ns, for example, is 6.71 ns after the ``clk_core`` edge at the pin at
+the slow corner, and the sample budget of 14 ns is 15.82 ns after it.
 
 =================== ============================= ========= =========
 clock               reference                     slow (ns) fast (ns)
 =================== ============================= ========= =========
-``clk_core``        root registers, ``div_sync``  3.460     1.468
-``clk_core``, gated scan ports                    3.503     1.506
-``clk_d4``          partition ``clk_d4`` pins,    2.048     0.891
+``clk_core``        root registers, ``div_sync``  3.207     1.367
+``clk_core``, gated scan ports                    3.280     1.415
+``clk_d4``          partition ``clk_d4`` pins,    1.825     0.797
                     the sample reference
-``clk_d4``          sample capture registers,     3.598     1.579
+``clk_d4``          sample capture registers,     3.389     1.498
                     for comparison
-``pclk``            register file                 1.877     0.811
-``dsc_clk``         at its pin, early to late     4.12-4.60 1.67-1.87
+``pclk``            register file                 1.625     0.705
+``dsc_clk``         at its pin, early to late     4.17-4.65 1.69-1.90
 =================== ============================= ========= =========
 
 The sample reference in detail (``make sample-reference`` on sign-off's
-parasitics of the release 1.2 run): the clk_d4 edge at each partition's
+parasitics of the release 1.5 run): the clk_d4 edge at each partition's
 ``clk_d4`` pin, behind the ``clk_core`` edge at the block's pin, early and
 late arrival, in ns. In shift mode the same pins carry the shift clock on
 ``clk_core`` through the opened gate, with the same delays, and the shift
@@ -183,18 +183,18 @@ budget of [0, 10] ns counts from that clock's mean arrival at them.
 ===== ====== ============ ============ ============ ============ =====
 mode  corner ``u_part0``  ``u_part1``  ``u_part2``  ``u_part3``  mean
 ===== ====== ============ ============ ============ ============ =====
-func  slow   1.93-2.17    1.93-2.17    1.93-2.17    1.92-2.16    2.048
-func  fast   0.84-0.95    0.84-0.95    0.84-0.95    0.83-0.94    0.891
-shift slow   1.93-2.17    1.93-2.17    1.93-2.17    1.92-2.16    2.048
-shift fast   0.84-0.95    0.84-0.95    0.84-0.95    0.83-0.94    0.891
+func  slow   1.70-1.92    1.71-1.93    1.73-1.95    1.73-1.94    1.825
+func  fast   0.74-0.84    0.74-0.84    0.75-0.86    0.75-0.85    0.797
+shift slow   1.70-1.92    1.71-1.93    1.73-1.95    1.73-1.94    1.825
+shift fast   0.74-0.84    0.74-0.84    0.75-0.86    0.75-0.85    0.797
 ===== ====== ============ ============ ============ ============ =====
 
 So, at the slow corner, a sample of partition N may change from about
-1.9 ns after the ``clk_core`` edge at the pin that starts its clk_d4 cycle
-(early arrival, budget 0 ns) and must be stable by about 16.05 ns after it
-(mean plus 14 ns); at the fast corner from about 0.83 ns. A budget counted
-from the capture registers, as in release 1.1, would have started 1.55 ns
-later at the slow corner (3.598 against 2.048 ns).
+1.7 ns after the ``clk_core`` edge at the pin that starts its clk_d4 cycle
+(early arrival, budget 0 ns) and must be stable by about 15.82 ns after it
+(mean plus 14 ns); at the fast corner from about 0.74 ns. A budget counted
+from the capture registers, as in release 1.1, would have started 1.56 ns
+later at the slow corner (3.389 against 1.825 ns).
 
 Send ``div_sync`` from the clock controller, synchronous to clk_core, with
 the same pulse that aligns the channelizer's divide-by-4, within its input
@@ -262,7 +262,7 @@ Scan
 
 Scan chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
 ``u_part0`` to ``u_part3``, each ending on a lockup latch, and then through
-the top's segment to ``scan_out[i]``. In the release 1.2 run a chain holds 951
+the top's segment to ``scan_out[i]``. In the release 1.5 run a chain holds 951
 or 952 flops in each partition and 260 or 261 at the top, 4,064 to 4,069 in
 all, none inverted, and the project's scan shift passed on all eight.
 
@@ -277,11 +277,11 @@ Antennas
 --------
 
 The flow puts a diode above every partition input and beside every top gate
-that a partition drives, 497 in the release 1.2 run. The sample nets run
+that a partition drives, 497 in the release 1.5 run. The sample nets run
 about 20 um from their port buffer to the partition pin and have no diode
 at the top. The project's run of the kit's stricter antenna deck on the
 merged GDS found no ratio over 200 across the partition edge in the release
-1.2 run (worst 199.8 at the top, 199.1 in the partition). The run record
+1.5 run (worst 199.6 at the top, 198.0 in the partition). The run record
 "Antennas across the partition edge" describes that check.
 
 The block puts no diode at its own pins. Every input pin leads to a gate
@@ -300,10 +300,10 @@ Hand-off views
 ``make handoff`` gathers the views into ``build/handoff/`` once sign-off
 has passed on the layouts they come from, or has left open only rows that
 the sign-off command can't judge (``tool:`` rows), which it lists in
-``OPEN.csv``. ``make eco-handoff`` gathers release 1.4's ECO'd top with
-the unchanged partition in the same way. In the release 1.4 run (run
-record "Release 1.4 sign-off run at bd89f2f") all three levels passed, and
-both gatherings have an empty ``OPEN.csv``. For each level it holds the GDS
+``OPEN.csv``. ``make eco-handoff`` gathers the ECO'd top with the same
+partition in the same way. In the release 1.5 run (run record "Release
+1.5: SRAM input uncertainty restored") all three levels passed, and both
+gatherings have 33 files and an empty ``OPEN.csv``. For each level it holds the GDS
 (the top merged with the partitions), DEF and database, the routed netlist
 with scan stitched, the LEF abstract, Liberty at the slow, typical and fast
 corners, sign-off's SPEF at the slow and fast corners and a plain SDC of
@@ -343,13 +343,13 @@ or they read about 8.8 ns short at the slow corner.
 ``make view-check`` reads the views back in this way around a wrapper and
 compares each port group's worst slack with flat timing of the routed top,
 both with the sample budgets counted from the partitions' ``clk_d4`` pins
-(release 1.2 run). No group reads more than 12 ps better in the view than
+(release 1.5 run). No group reads more than 14 ps better in the view than
 in flat timing (``scan_in`` setup at the slow corner), against 20 ps
 allowed. At the sample inputs the view agrees with flat timing within
-10 ps, and sample hold reads 6 to 10 ps worse in the view. Each partition
+9 ps, and sample hold reads 5 to 9 ps worse in the view. Each partition
 keeps 0.15 ns of hold margin of its own at its sample pins for the derates
-on the top's clock trunk, and flat timing leaves +0.275 ns of sample hold
-at the fast corner in functional mode and +0.229 ns in shift mode, so no
+on the top's clock trunk, and flat timing leaves +0.273 ns of sample hold
+at the fast corner in functional mode and +0.226 ns in shift mode, so no
 extra hold margin is asked of you at the sample ports.
 
 Constraints
@@ -413,36 +413,36 @@ the table ``sdc_check.csv`` into the hand-off. ``make handoff-sdc-case``
 shows it failing on a file with the ``hyp_ready`` budget moved by 0.5 ns,
 on a missing group and on a file that sources the helper.
 
-In the release 1.3 run (layouts of commit ``71f69dc``, ``make handoff`` at
-``14d7f1e``), the check found all 462 group slacks within 1 ps, and the
-worst slacks equal sign-off's; in the release 1.4 run at ``bd89f2f`` it
-found all 462 within 1 ps in the frozen top's and in the ECO'd top's
-gathering. On a copy of the release 1.2 build, whose
-layouts are the same, every group and endpoint was equal to within 0.1 ps
-and the 16 sessions took 1 min 54 s, four at a time. The table gives the worst setup and hold slack of
-each session and the largest gap between the two sides. OpenSTA alone,
-with the hand-off's routed netlists and SPEF in place of the databases,
-read every file without a warning and gave the same worst slacks. That
-reading was run once by hand and is not part of ``make handoff``.
+In the release 1.5 run at ``b15b1cc`` the check found all 462 group slacks
+within 1 ps in the frozen top's and in the ECO'd top's gathering, and the
+worst slacks equal sign-off's. On a copy of the release 1.2 build, every
+group and endpoint was equal to within 0.1 ps and the 16 sessions took
+1 min 54 s, four at a time. The table gives the worst setup and hold slack
+of each session of the release 1.5 run and the largest gap between the two
+sides. OpenSTA alone, with the hand-off's routed netlists and SPEF in place
+of the databases, read every file of the layouts of releases 1.2 to 1.4
+without a warning and gave the same worst slacks. That reading was run once
+by hand, not on the files of release 1.5, and is not part of ``make
+handoff``.
 
 ========= ===== ====== ====== ========= ========== ========= ========
 level     mode  corner groups endpoints setup (ns) hold (ns) gap (ps)
 ========= ===== ====== ====== ========= ========== ========= ========
-partition func  slow   54     46,466    0.886      0.298     0.0
-partition func  fast   54     46,466    1.681      0.035     0.0
-partition shift slow   34     38,910    9.242      0.301     0.0
-partition shift fast   34     38,910    9.518      0.040     0.0
-top       func  slow   87     12,443    1.166      0.297     0.0
-top       func  fast   87     12,443    3.102      0.101     0.0
-top       shift slow   56     11,301    16.424     0.297     0.0
-top       shift fast   56     11,301    18.460     0.101     0.0
+partition func  slow   54     46,466    0.860      0.212     0.0
+partition func  fast   54     46,466    1.684      0.034     0.0
+partition shift slow   34     38,910    9.225      0.212     0.0
+partition shift fast   34     38,910    9.522      0.044     0.0
+top       func  slow   87     12,444    1.311      0.353     0.0
+top       func  fast   87     12,444    3.115      0.111     0.0
+top       shift slow   56     11,316    16.466     0.353     0.0
+top       shift fast   56     11,316    18.456     0.097     0.0
 ========= ===== ====== ====== ========= ========== ========= ========
 
 Not checked
 -----------
 
 ================== =====================================================
-item               state in the release 1.2 run
+item               state in the release 1.5 run
 ================== =====================================================
 SRAMs              black boxes to DRC and LVS at both levels
 density            DRC ran without the density rules

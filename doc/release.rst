@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.5 of Ratlam-FSYNC is commit ``b15b1cc``. It has the function of
+release 1.4. Its partition constraints no longer set a hold-only clock
+uncertainty on the history SRAMs' clock pins, which had replaced the
+clocks' setup uncertainty there, so every setup check at those SRAMs'
+inputs now takes 0.26 ns as the specification asks. The partition is laid
+out again, the top is laid out against its new views, and the release 1.4
+ECO is applied to that top. One ``make signoff`` in a clean clone of that
+commit, with an empty build folder and the locked limits compared, gave
+SIGNOFF PASS at ``fsync_part``, at the frozen ``fsync_top`` and at
+``fsync_top_eco``, with every check of the project's own passing on both
+tops (run record "Release 1.5: SRAM input uncertainty restored"). ``make
+handoff`` and ``make eco-handoff`` then gathered 33 files each with no open
+row. The top that ships is the ECO'd top.
+
+Changes since release 1.4
+-------------------------
+
+Constraints
+   The partition's SRAM inputs take the clocks' 0.26 ns setup and 0.05 ns
+   hold uncertainty. ``make uncertainty-check`` holds every SRAM input of
+   both levels in both modes to the limits' uncertainty, in CI and in
+   ``make signoff``. The synthesized netlists are those of release 1.4.
+
+Layout
+   Partition setup and hold slack are +0.860 and +0.034 ns (+0.886 and
+   +0.034 ns in release 1.4), with 29,035 placed cells (29,043). The top
+   gives +1.311 and +0.097 ns (+1.166 and +0.101 ns), the ECO'd top the
+   same, and the whole design 44.67 mW (44.76 mW). Flat hold is +0.015 ns
+   (+0.049 ns), on the path into SRAM B's ``A_DIN[6]``. The pins and the
+   LEF pin shapes are unchanged.
+
+ECO
+   When every leaf that clocks the STATUS synchronizers is full, the ECO
+   stage hangs the new synchronizer flops on the nearest leaf of the same
+   ungated pclk branch with room. On the release 1.4 top it gives the same
+   layout as before.
+
 Release 1.4 of Ratlam-FSYNC is commit ``bd89f2f``. It adds STATUS bit 3
 QUEUE_FULL and moves ID to 0x4653_0002, as a functional ECO on the routed
 top of release 1.3 that leaves the partitions untouched (run record
